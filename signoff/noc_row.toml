@@ -1,0 +1,2 @@
+include = "signoff/noc_row.limits.toml"
+design = "design.json"
