@@ -1,0 +1,22 @@
+# TOOLS
+THREADS := 4
+SYNTH := gatesyn
+PNR := laypnr -no_init -no_splash -threads $(THREADS) -exit
+SIM := poppy sim
+TOOL_VERSIONS := $(shell gatesyn --version; laypnr --version; eqcheck --version)
+
+# SYNTHESIS
+# $(call synthesize,TOP,OUT,SDC,WORDS): words are param:NAME=VALUE,
+# blackbox:MODULE and lib:FILE.
+SYNTH_SCRIPT := tools/synth.tcl
+synthesize = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4) 2>&1 | tee $(2)/synth.log
+
+# LAYOUT
+# $(call layout,BUILD,SCRIPT,LOG): one stage in one session, whose log is then
+# searched for constraints that matched nothing.
+FLOW_HOOKS := tools/hooks
+layout = FLOW_BUILD=$(1) FLOW_HOOKS=$(FLOW_HOOKS) $(PNR) $(2) 2>&1 | tee $(3) && tools/check_log.sh $(3)
+
+# EQUIVALENCE
+# $(call equivalence,LEVEL,NETLIST,SCAN): proves NETLIST against the RTL.
+equivalence = tools/eqcheck/prove.sh $(1) $(2) $(3)
