@@ -1,0 +1,102 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := place-tile
+
+include tools/tools.mk
+-include model/model.mk
+
+TILE := build/noc_tile
+ROW := build/noc_row
+RTL := $(sort $(wildcard rtl/*.v))
+TILE_PDN ?= flow/pdn_tile.tcl
+export TILE_PDN
+
+.PHONY: test synth-tile synth-row place-tile abstract-tile equivalence early check-floorplan FORCE
+FORCE:
+
+# SYNTHESIS
+synth-tile: $(TILE)/synth.v
+synth-row: $(ROW)/synth.v
+
+$(TILE)/stamp.synth: FORCE
+	@flow/stamp.sh $@ $(RTL) $(SYNTH_SCRIPT) flow/kit.tcl constraints/noc_tile.func.sdc "$(TOOL_VERSIONS)"
+
+$(TILE)/synth.v: $(TILE)/stamp.synth
+	$(call synthesize,noc_tile,$(TILE),constraints/noc_tile.func.sdc)
+
+# The row takes the tile as a black box, timed by the slow view of the placed
+# tile.
+ROW_TILE_LIB := $(TILE)/noc_tile_SS.lib
+
+$(ROW)/stamp.synth: $(ROW_TILE_LIB) FORCE
+	@flow/stamp.sh $@ $(RTL) $(SYNTH_SCRIPT) flow/kit.tcl constraints/noc_row.func.sdc $(ROW_TILE_LIB) "$(TOOL_VERSIONS)"
+
+$(ROW)/synth.v: $(ROW)/stamp.synth
+	$(call synthesize,noc_row,$(ROW),constraints/noc_row.func.sdc,blackbox:noc_tile lib:$(ROW_TILE_LIB))
+
+# TILE LAYOUT THROUGH PLACEMENT
+# One session a stage, each from the checkpoint of the one before. A stage
+# reruns when the content of its inputs changes.
+TILE_COMMON := flow/load.tcl flow/kit.tcl flow/tile_config.tcl constraints/noc_tile.func.sdc \
+  $(wildcard $(FLOW_HOOKS)/*.tcl) "$(TOOL_VERSIONS)"
+
+# $(call tile_stage,STAGE,INPUT,OUTPUT,MORE)
+define tile_stage
+$(TILE)/stamp.$(1): $(TILE)/$(2) FORCE
+	@flow/stamp.sh $$@ $(TILE)/$(2) flow/tile_$(1).tcl $(TILE_COMMON) $(4)
+
+$(TILE)/$(3): $(TILE)/stamp.$(1)
+	$$(call layout,$(TILE),flow/tile_$(1).tcl,$(TILE)/$(1).log)
+endef
+
+$(eval $(call tile_stage,floorplan,synth.v,floorplan.odb))
+$(eval $(call tile_stage,pins,floorplan.odb,pins.odb,flow/tile_pin_order.tcl))
+$(eval $(call tile_stage,pdn,pins.odb,pdn.odb,$(TILE_PDN)))
+$(eval $(call tile_stage,scan,pdn.odb,scan.odb))
+$(eval $(call tile_stage,stitch,scan.odb,stitched.odb))
+$(eval $(call tile_stage,place,stitched.odb,placed.odb,$(wildcard signoff/pending)))
+
+$(TILE)/placed.def: $(TILE)/placed.odb
+
+place-tile: $(TILE)/placed.def
+
+# ABSTRACT VIEWS
+# Each corner's Liberty comes from a session that loads that corner alone.
+TILE_CORNERS := SS TT FF
+TILE_VIEWS := $(TILE)/noc_tile.lef $(TILE_CORNERS:%=$(TILE)/noc_tile_%.lib)
+
+$(TILE)/stamp.abstract: $(TILE)/placed.odb FORCE
+	@flow/stamp.sh $@ $(TILE)/placed.odb flow/tile_abstract.tcl $(TILE_COMMON)
+
+$(TILE)/noc_tile_%.lib: $(TILE)/stamp.abstract
+	FLOW_CORNER=$* $(call layout,$(TILE),flow/tile_abstract.tcl,$(TILE)/abstract_$*.log)
+
+$(TILE)/noc_tile.lef: $(TILE)/noc_tile_SS.lib
+
+abstract-tile: $(TILE_VIEWS)
+
+# EQUIVALENCE
+# The last netlist of each level against the RTL: the placed tile with its
+# chains, and the row with the tile as a black box, placed where the row flow
+# exists.
+ROW_LAST := $(if $(wildcard flow/row.mk),$(ROW)/placed.def,$(ROW)/synth.v)
+
+equivalence: $(TILE)/placed.def $(ROW_LAST)
+	$(call equivalence,noc_tile,$(TILE)/placed.v,scan)
+	$(call equivalence,noc_row,$(basename $(ROW_LAST)).v)
+
+# EARLY SIGN-OFF
+early: $(TILE)/placed.def $(ROW_LAST)
+	signoff run signoff/noc_tile.toml --early $(TILE)/placed.def --out build/signoff_early_noc_tile
+	signoff run signoff/noc_row.toml --early $(ROW_LAST) --out build/signoff_early_noc_row
+
+# FLOORPLAN AND SCAN CHECK
+check-floorplan: $(TILE)/placed.def $(if $(wildcard flow/row.mk),$(ROW)/placed.def)
+	CHECK_LEVEL=tile openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_LEVEL=row openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# CI
+test: synth-tile synth-row place-tile abstract-tile $(if $(wildcard flow/row.mk),place-row) equivalence early check-floorplan
+
+-include flow/row.mk

@@ -1,0 +1,64 @@
+# CLOCK
+create_clock -name noc_clk -period 709 [get_ports noc_clk]
+set_clock_uncertainty -setup 25 [get_clocks noc_clk]
+set_clock_uncertainty -hold 8 [get_clocks noc_clk]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# MODE
+# Functional mode holds scan shift off, which also opens the clock gates' test enable.
+set_case_analysis 0 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival noc_clk]
+
+# X links. Inputs come from the first link register in the channel beside the
+# tile: 67 ps clock to QN of SDFHx1 at SS and about 13 ps of pin and channel
+# wire give 80 ps. An output must reach the link register beside the tile:
+# its 42 ps setup, a BUFx4 and 6 um of channel wire (about 40 ps) and 18 ps
+# for the skew between the tile tree and the channel tree leave the tile pin
+# 100 ps before the next edge.
+set x_inputs [get_ports {west_in_* east_in_*}]
+set x_outputs [get_ports {west_out_* east_out_*}]
+set_input_delay {*}$outside -max 80 $x_inputs
+set_input_delay {*}$outside -min 0 $x_inputs
+set_output_delay {*}$outside -max 100 $x_outputs
+set_output_delay {*}$outside -min 0 $x_outputs
+
+# Y links and local port. The row budget at its pin (390 ps and 285 ps) plus
+# 20 ps for the row port buffer and the 3 um from the row edge to the tile pin.
+set y_inputs [get_ports {yp_in_* ym_in_*}]
+set y_outputs [get_ports {yp_out_* ym_out_*}]
+set_input_delay {*}$outside -max 410 $y_inputs
+set_input_delay {*}$outside -min 0 $y_inputs
+set_output_delay {*}$outside -max 410 $y_outputs
+set_output_delay {*}$outside -min 0 $y_outputs
+
+set local_inputs [get_ports {lcl_in_valid lcl_in_head lcl_in_tail lcl_in_user* lcl_in_data* lcl_out_ready}]
+set local_outputs [get_ports {lcl_in_ready lcl_out_valid lcl_out_head lcl_out_tail lcl_out_mark lcl_out_user* lcl_out_data*}]
+set_input_delay {*}$outside -max 305 $local_inputs
+set_input_delay {*}$outside -min 0 $local_inputs
+set_output_delay {*}$outside -max 305 $local_outputs
+set_output_delay {*}$outside -min 0 $local_outputs
+
+# Configuration and reset come from the last cfg_pipe stage beside the west
+# edge, timed like an X link input.
+set config_inputs [get_ports {cfg_* noc_rst_n scan_en}]
+set_input_delay {*}$outside -max 80 $config_inputs
+set_input_delay {*}$outside -min 0 $config_inputs
+
+# Scan. A chain runs from the west edge of one tile to the west edge of the
+# next, a full 200 um pitch, so each side of that wire gets 300 ps.
+set_input_delay {*}$outside -max 300 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 300 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -1,0 +1,51 @@
+.PHONY: floorplan-row pdn-row place-row ir-row ir-tile power-sources
+
+# ROW LAYOUT THROUGH PLACEMENT
+# One session a stage, each from the checkpoint of the one before, rerun when the
+# content of its inputs changes. The tile enters as its abstract and slow view.
+ROW_TILE_VIEWS := $(TILE)/noc_tile.lef $(TILE)/noc_tile_SS.lib
+ROW_COMMON := flow/load.tcl flow/kit.tcl flow/tile_config.tcl flow/row_setup.tcl \
+  constraints/noc_row.func.sdc $(ROW_TILE_VIEWS) $(wildcard $(FLOW_HOOKS)/row_*.tcl) "$(TOOL_VERSIONS)"
+
+# $(call row_stage,STAGE,INPUT,OUTPUT)
+define row_stage
+$(ROW)/stamp.row_$(1): $(ROW)/$(2) $(ROW_TILE_VIEWS) FORCE
+	@flow/stamp.sh $$@ $(ROW)/$(2) flow/row_$(1).tcl $(ROW_COMMON)
+
+$(ROW)/$(3): $(ROW)/stamp.row_$(1)
+	$$(call layout,$(ROW),flow/row_$(1).tcl,$(ROW)/$(1).log)
+endef
+
+$(eval $(call row_stage,floorplan,synth.v,floorplan.odb))
+$(eval $(call row_stage,pdn,floorplan.odb,pdn.odb))
+$(eval $(call row_stage,place,pdn.odb,placed.odb))
+
+$(ROW)/pdn.def: $(ROW)/pdn.odb
+$(ROW)/placed.def: $(ROW)/placed.odb
+
+floorplan-row: $(ROW)/floorplan.odb
+pdn-row: $(ROW)/pdn.odb
+place-row: $(ROW)/placed.def
+
+# EARLY IR DROP
+# Static drop per rail at an estimated 1.5 W/mm2 over the die, drawn by the placed
+# cells and tiles (on the floorplanned row, by the tiles alone). The row is fed at
+# its bumps, the tile where the row's M6 straps land on its M5 pins.
+# IR_LIMIT is each level's share of the drop at the workload's power.
+IR_DENSITY := 1.5
+ROW_FEEDS := $(ROW)/sources.csv $(ROW)/tile_sources.csv $(ROW)/noc_row.power.toml $(ROW)/noc_tile.power.toml
+
+$(ROW_FEEDS): $(ROW)/pdn.odb
+
+ir-row: $(ROW)/pdn.odb $(ROW)/sources.csv
+	IR_DESIGN=$(ROW)/pdn.odb IR_SOURCES=$(ROW)/sources.csv IR_DENSITY=$(IR_DENSITY) IR_LIMIT=2.1 \
+	  IR_OUT=$(ROW)/ir $(call layout,$(ROW),scripts/ir_map.tcl,$(ROW)/ir.log)
+
+ir-tile: $(TILE)/placed.odb $(ROW)/tile_sources.csv
+	IR_DESIGN=$(TILE)/placed.odb IR_SOURCES=$(ROW)/tile_sources.csv IR_DENSITY=$(IR_DENSITY) IR_LIMIT=0.3 \
+	  IR_OUT=$(TILE)/ir $(call layout,$(TILE),scripts/ir_map.tcl,$(TILE)/ir.log)
+
+# signoff's [power] tables follow the grid; refresh them after a change to it.
+power-sources: $(ROW)/noc_row.power.toml $(ROW)/noc_tile.power.toml
+	cp $(ROW)/noc_row.power.toml signoff/noc_row.power.toml
+	cp $(ROW)/noc_tile.power.toml signoff/noc_tile.power.toml
