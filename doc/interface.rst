@@ -198,8 +198,9 @@ Port timing
      - from a register
 
 An uncontended head flit that arrives at a tile's X or Y input in cycle 1 is
-sent on its output in cycle 5 (X) or appears at the registered output in cycle
-6 (Y and local). Over a folded X link it passes two link registers and is
+sent on its output in cycle 5 (X), appears at the registered output in cycle 6
+(Y), or appears on ``lcl_out`` in cycle 7 (the ejection buffer adds one
+register). Over a folded X link it passes two link registers and is
 written into the next router's input buffer at the end of cycle 7. The hop
 latency, from a tile's input port to the next router's input register, is
 therefore 7 cycles on the X ring and 6 cycles on a Y link. A body flit takes 2
@@ -207,7 +208,10 @@ cycles less than its head when it does not wait.
 
 The credit loop of a folded X link is 7 cycles, so the two data VCs of depth
 ``DATA_VC_DEPTH`` sustain min(1, 2 x ``DATA_VC_DEPTH`` / 7) flits per cycle on
-one link and one VC sustains min(1, ``DATA_VC_DEPTH`` / 7). The loop of a Y link,
+one link and one VC sustains min(1, ``DATA_VC_DEPTH`` / 7). These rates hold
+for long packets. A VC that has sent a tail takes its next head through route
+compute and VC allocation, two cycles in which that VC sends nothing, so short
+packets on one VC reach less. The loop of a Y link,
 with no pipeline register in this block, is 5 cycles.
 
 Local port
@@ -290,6 +294,30 @@ notifications that the tile returns, one flit per cycle, taken in turn when
 both wait. At saturation, with packets of L flits, the compute tile injects at
 most L/(L+1) flit per cycle.
 
+North-edge pin order
+--------------------
+
+Y+ and the local port leave each tile on its north edge in the compute tile's
+pin order, west to east, bit 0 of each bus first. The row's north pins of a
+slot stand directly above the tile's, in the same order. The Y- port leaves on
+the south edge in the same pattern, with ``noc_clk`` at the middle of that edge.
+
+.. list-table:: North edge, west to east
+   :header-rows: 1
+
+   * - order
+     - signals
+   * - 1
+     - yp_out_credit[2:0], yp_in_valid, yp_in_flit[135:0]
+   * - 2
+     - lcl_in_valid, lcl_in_ready, lcl_in_head, lcl_in_tail, lcl_in_user[2:0],
+       lcl_in_data[127:0]
+   * - 3
+     - lcl_out_valid, lcl_out_ready, lcl_out_head, lcl_out_tail, lcl_out_mark,
+       lcl_out_user[2:0], lcl_out_data[127:0]
+   * - 4
+     - yp_out_valid, yp_out_flit[135:0], yp_in_credit[2:0]
+
 Throttle and marking
 --------------------
 
@@ -328,9 +356,11 @@ window W (packets allowed in flight) and an in-flight count C, both 6 bits.
 At most one injection, one notification and one timer step can act in one
 cycle. When they meet on one entry, the injection's check uses the values from
 before the cycle, and the new values are C + (injection) - (notification),
-held at 0 or above, and W after first the decrease of a marked notification and
-then the timer's increase. A lower ``cfg_window_limit`` stops injection at once,
-and reaches each stored W at that entry's next timer step.
+held at 0 or above. A marked notification and a timer step on one entry give
+the decreased W, and that timer step is lost (the pointer still moves on). The local unit registers its ``cfg_`` inputs, so it acts
+on a new value from the cycle after the value reaches the tile. A lower
+``cfg_window_limit`` then stops injection, and reaches each stored W at that
+entry's next timer step.
 
 Configuration ports of the tile
 -------------------------------
@@ -403,11 +433,11 @@ Other tile ports
      - scan shift enable, also the clock gates' test enable
    * - scan_in
      - in
-     - 8
+     - 10
      - scan chain inputs
    * - scan_out
      - out
-     - 8
+     - 10
      - scan chain outputs, tied low in the RTL and stitched after synthesis
 
 Row ports
@@ -487,13 +517,13 @@ per slot: all ``yp_``, ``ym_`` and ``lcl_`` ports of the tile. The ``west_`` and
      - scan shift enable for the row and every tile
    * - scan_in
      - in
-     - 13
-     - chains 0 to 7 pass through the tiles' chains 0 to 7 from slot 0 to slot
-       7; chains 8 to 11 hold the row's own noc_clk flops and chain 12 its hclk
-       flops
+     - 16
+     - chains 0 to 9 pass through the tiles' chains 0 to 9 from slot 0 to slot
+       7; chains 10 to 14 hold the row's own noc_clk flops and chain 15 its
+       hclk flops
    * - scan_out
      - out
-     - 13
+     - 16
      - scan chain outputs
 
 Folded order
@@ -602,7 +632,7 @@ is asserted.
        shadows (configured clear)
      - the AHB registers and the snapshot
    * - hresetn
-     - 8 hclk cycles
+     - 16 hclk cycles
      - the AHB registers, a pending commit and, once no handshake is in
        progress, the snapshot (configured clear)
      - the network and its shadows, which keep running on the last commit

@@ -1,0 +1,175 @@
+Design review
+=============
+
+The findings below come from a review of the plan against the requirements,
+made before design work started. Concrete cases were worked through the plan
+(area and pin counts against the floorplan, budgets across boundaries and
+corners, the clock and power plans, and the design's own hazards) and its
+budgets were recomputed. Each fault that could be shown with a failing case is
+one row, with the fix now in the plan and the interface and the test or run
+that covers it. A fault is
+serious when it breaks a requirement or a sign-off check, and minor when it
+only limits a figure that the requirements leave free. Covers marked planned
+belong to the next milestone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - With VC 0 only before the dateline and VC 1 only after it, the four X+
+       links from node 3 up to node 7 (and their X- mirrors) never carry VC 1. A
+       stream from x = 3 to x = 4 gets 5 credits per 7-cycle loop, 71% of the
+       link, and saturation is capped near that.
+     - serious
+     - A packet that does not cross the wrap link in its current dimension
+       may take either VC of its class and keeps it to the end of the
+       dimension. Order between packets of one source and destination is
+       therefore not kept.
+     - Murphi message model with the free choice. Row ``test=link`` from slot
+       6 to slot 7 (``xlink_rate_pct`` at least 99). VC use per link in row
+       ``test=workload``. Tile ``test=vc_rule``.
+   * - R2
+     - With SA and ST in separate cycles and a registered X output, the loop
+       is SA, ST, output register, two link registers, BW, SA, credit
+       register and two reverse link registers, 8 cycles. Depth 2 then gives
+       4/8 instead of the required 4/7.
+     - serious
+     - An X output leaves the crossbar unregistered and the first link
+       register, beside the sender, captures it. The credit loop and the X hop
+       are both 7 cycles.
+     - Murphi pipeline model, which counts the loop. Tile ``test=link`` with
+       one VC reads 5/7 at depth 5, where an 8-cycle loop gives 5/8. Tile and
+       row ``test=latency`` read 7.
+   * - R3
+     - Notification VCs are 2 deep, so with a marking threshold of 3 every
+       notification is under threshold at its first hop. It is marked, and
+       every source cuts its windows with no congestion at all.
+     - serious
+     - Only data flits are marked, on data-VC credits. A notification's mark
+       bit passes unchanged.
+     - Tile ``test=marking`` at threshold 3. Row marking run at threshold 3
+       with light traffic, where no notification arrives marked and the
+       windows match the model.
+   * - R4
+     - Packets that crossed the X dateline turned into Y still on VC 1. Four
+       such packets in rows 0, 2, 4 and 6, bound for rows 3, 5, 7 and 1, each
+       hold two Y links on VC 1 and wait for the next one, which closes a
+       cycle.
+     - serious
+     - The VC class rule is applied again at the turn from X to Y.
+     - Murphi message model with packets entering a ring on the second VC,
+       where the old rule gives a counterexample. The row bench's Y neighbor
+       models check the VC of each flit leaving on Y. Tile ``test=vc_rule``.
+   * - R5
+     - After power-on all rows hold the same reset-value Y coordinate. Packets
+       for other rows go the wrong way round and ride VC 1 past a false
+       dateline into deadlock, and a packet for row 0 ejects in the wrong row.
+     - serious
+     - A ``configured`` bit in the snapshot is set by the first commit. No
+       local port is ready and no input unit routes until it is set. After
+       ``noc_rst_n`` the network reloads the last committed snapshot.
+     - Row reset runs: both resets from a random start with ``lcl_in_valid``
+       high from the first cycle, ``hresetn`` then ``noc_rst_n``, and
+       ``noc_rst_n`` between a register write and its commit. Tile reset runs.
+   * - R6
+     - Row r resets while row r+1 keeps running. Row r+1's credit count stays
+       short for good, a tail arrives with no head, and notifications for lost
+       packets decrement an in-flight count of zero.
+     - serious
+     - ``noc_rst_n`` is a network-wide reset, asserted in all rows together,
+       and the integration notes state the rule. The bench's Y neighbor models
+       reset with the row. The in-flight count is held at zero.
+     - Row reset run with ``noc_rst_n`` mid-traffic and the Y models reset in
+       the same cycle (credits back to full depth, no packet split). Tile reset
+       runs and ``test=throttle``.
+   * - R7
+     - ``hresetn`` changes the registers inside the window in which the noc
+       side captures a commit, so the shadows can hold a mix of old and new Y
+       bits.
+     - serious
+     - The snapshot does not change while a request is live, whatever
+       ``hresetn`` does, so an interrupted commit is applied whole or not at
+       all.
+     - Row reset run with ``hresetn`` asserted in each hclk cycle of a commit
+       and at several noc_clk phases. The network must end with the old or the
+       new configuration whole.
+   * - R8
+     - With port budgets in ``func`` only, nearly all of the row's 6,765 pins
+       have no delay in ``shift``. The timing check reports unconstrained
+       endpoints and the early sign-off check fails.
+     - serious
+     - The ``shift`` constraints give all ports, scan ports included, a delay
+       against the 10 ns clocks at both levels.
+     - ``signoff --early`` in both modes at both levels.
+   * - R9
+     - SA has about 548 ps at SS. With the FIFO read inside it, the credit
+       bypass, two round-robin levels, the grant, the 136-bit select fanout and
+       the read mux take about 18 levels, about 670 ps. A Y credit bypassed
+       into SA would have left 294 ps.
+     - serious
+     - The FIFO read moves to ST. Only X credits are bypassed, and Y and local
+       credits are registered. The Y loop of 5 cycles is then covered by depth
+       5.
+     - The tile's placed timing at SS in ``func``, where negative slack fails
+       CI unless it is listed as pending. Signoff's slack check on the routed
+       tile (planned).
+   * - R10
+     - A tile of about 12,000 flops sized on synthesized area gains 876 um2
+       (12%) from the scan swap and 8 to 24% from routing. A 188 x 64 um tile
+       then ends at 75 to 86% utilization instead of 62%.
+     - serious
+     - The tile is sized from synthesized area plus the scan swap plus about
+       10%. The row's ratio is reported against 24:1, and the chain count is
+       set from the flop count.
+     - The CI floorplan check. Signoff's placement check on the routed tile
+       (planned).
+   * - R11
+     - Tested where it stands in the row, the tile's gate-level simulation and
+       power would run all eight tile netlists, about 330,000 cells, many
+       times over, which one sign-off run on this machine cannot hold.
+     - serious
+     - The tile has a bench of its own with its neighbors modeled. The row
+       bench keeps the tiles as RTL, and one project run puts all final
+       netlists into the row bench for the exit figures.
+     - ``signoff run signoff/noc_tile.toml --only gatesim,power`` completes
+       (planned).
+   * - R12
+     - At about 1.5 W/mm2 and 7.6 mA a bump, a bump fed at one point reads
+       about 3.6% in the row alone, and about 1.7% when fed over its pad. The
+       first split gave the row 1.9% and the tile 0.5%, while a tile's own
+       drop is nearer 0.2%.
+     - serious
+     - Each bump is fed at points on the M9 straps under its 25 um pad. The
+       split is 0.3% in the tile and 2.1% in the row.
+     - Early IR run per rail on the floorplanned row. Signoff's ir check at
+       both levels (planned).
+   * - R13
+     - Each delivered packet adds a notification at the local crossbar input,
+       so with 4-flit packets the compute tile injects at most 0.8 flit per
+       cycle at saturation.
+     - minor
+     - None to the structure, because the crossbar is 5x5 by requirement. The
+       limit of L/(L+1) is stated, and ``saturation_pct`` counts both classes.
+     - Row ``test=workload`` reports flits per class.
+   * - R14
+     - The X wrap link could use only one data VC, so it ran at 5/7 of full
+       rate. Every packet on the link between node 7 (slot 1) and node 0
+       (slot 0) crosses the dateline, and the old rule moved it to VC 1 as it
+       crossed, so VC 0 was never used there. At depth 5 one VC over the
+       7-cycle loop gives 71% in each direction, and uniform traffic loads this
+       link like any other. The link run streamed from slot 6 to slot 7, which
+       does not cross, so it still read 99.
+     - serious
+     - Crossing packets stay on the first VC up to the wrap, either VC is
+       allowed on the wrap link itself, and the second VC is forced after it.
+       The channel graph stays acyclic. The link run also measures the wrap
+       link, from slot 1 to slot 0.
+     - Row ``test=link`` from slot 6 to slot 7 and from slot 1 to slot 0. Tile
+       ``test=vc_rule`` at the wrap positions. Murphi message model with the
+       freedom on the wrap link.

@@ -1,0 +1,782 @@
+Plan
+====
+
+The block is one router row of the chip's folded 8x8 torus network-on-chip,
+built in ASAP7 for 1.41 GHz (709 ps). It is a long strip between two rows of
+compute tiles and contains eight identical router tiles, one per compute tile,
+and a thin top level. The X ring of the row closes inside the block. The Y links
+leave the strip on its north and south edges towards the next router rows.
+There are no macros.
+
+Each tile is a five-port, input-queued wormhole router (X+, X-, Y+, Y-, local)
+with credit flow control. A flit is 128 data bits and 8 sideband bits, and every
+port moves one flit per cycle (180 Gb/s). What is seen at the ports and
+registers of both levels is specified in the document "Interface", and this
+plan refers to it for exact behavior.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - own cells (estimate)
+     - signal layers
+   * - tile
+     - ``noc_tile``
+     - 8, ``u_tile_0`` to ``u_tile_7`` from west to east, all R0
+     - 41,000 at depth 5, 25,000 at depth 2
+     - M1 to M5
+   * - row
+     - ``noc_row``
+     - top
+     - about 17,000
+     - M1 to M7
+
+The tile is hardened once and placed eight times, so the row is
+8 x 41,000 + 17,000 = 345,000 cells at depth 5. M8 and M9 carry power only.
+
+* The row has two clocks, ``noc_clk`` and ``hclk``, and two active-low resets,
+  ``noc_rst_n`` and ``hresetn``. The tile has one clock, ``noc_clk``, and one
+  reset, ``noc_rst_n``, which the row drives already synchronized.
+* Tile port groups are ``west_``, ``east_``, ``yp_``, ``ym_`` (links),
+  ``lcl_`` (local port), ``cfg_`` (configuration) and ``scan_``.
+* Row port groups are ``yp_``, ``ym_``, ``lcl_``, ``ahb_`` (the AHB-Lite
+  signals other than ``hclk`` and ``hresetn``) and ``scan_``. A row port is
+  the tile port's name with the slot number appended (``yp_out_flit_3``).
+* The size parameter is ``DATA_VC_DEPTH`` of ``noc_tile``. The row instantiates
+  the tile with no override, so the RTL default is the chosen depth.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - drives
+     - setup uncertainty
+     - hold uncertainty
+   * - ``noc_clk``
+     - 709 ps
+     - the tiles, the link registers, the noc side of the configuration
+       crossing
+     - 25 ps
+     - 8 ps
+   * - ``hclk``
+     - 2 ns
+     - the AHB slave, its registers and the hclk side of the crossing, all in
+       the west end region
+     - 60 ps
+     - 8 ps
+
+The two clocks are asynchronous. There are two modes:
+
+* ``func``, with ``scan_en`` at 0.
+* ``shift``, with ``scan_en`` at 1 by case analysis and both clocks at 10 ns
+  (100 MHz).
+
+Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV.
+
+Router pipeline
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - work
+   * - 1
+     - BW
+     - The flit at the input port is written into its VC FIFO. The FIFO entry
+       is the router's input register.
+   * - 2
+     - RC
+     - Head flits only. Dimension-order route and the VC class rule.
+   * - 3
+     - VA
+     - Head flits only. Separable VC allocator, round-robin at both levels.
+   * - 4
+     - SA
+     - Separable switch allocator with the credit check. The grant is
+       registered, and the credit for the slot it frees is registered at the
+       same edge.
+   * - 5
+     - ST
+     - The granted FIFO entry is read and crosses the crossbar, and the output
+       unit sets the congestion mark. Y and local outputs are registered in the
+       tile. An X output leaves the tile unregistered.
+
+Body and tail flits skip RC and VA, so they take two cycles less than their
+head when they do not wait.
+
+Hop latency
+~~~~~~~~~~~
+
+An uncontended head flit enters a tile's input port in cycle 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - X hop
+     - Y hop
+   * - 1 to 4
+     - BW, RC, VA, SA
+     - BW, RC, VA, SA
+   * - 5
+     - ST, captured by the first link register in the channel beside the
+       sender
+     - ST, captured by the tile's Y output register
+   * - 6
+     - second link register, in the channel beside the receiver
+     - crosses to the next row, written into its input FIFO
+   * - 7
+     - written into the next router's input FIFO
+     -
+
+The hop latency is therefore 7 cycles on the X ring and 6 on a Y link, against
+the requirement of at most 8.
+
+Credit loops
+~~~~~~~~~~~~
+
+The loop is counted from the cycle in which the sender's SA spends a credit to
+the first cycle in which its SA can spend the returned credit again. Only X
+credits are used in the cycle they arrive, because they come from a link
+register beside the tile. Y and local credits are registered first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - folded X link
+     - Y link
+   * - 0
+     - sender SA
+     - sender SA
+   * - 1
+     - sender ST into the first link register
+     - sender ST into the Y output register
+   * - 2
+     - second link register
+     - receiver BW
+   * - 3
+     - receiver BW
+     - receiver SA, credit registered at its end
+   * - 4
+     - receiver SA, credit registered at its end
+     - credit registered at the sender's input
+   * - 5
+     - first reverse link register
+     - sender SA counts the credit
+   * - 6
+     - second reverse link register
+     -
+   * - 7
+     - sender SA counts the credit in the cycle it arrives
+     -
+
+The loop is 7 cycles on a folded X link and 5 cycles on a Y link. The Y link
+has no pipeline register in this block, and the bench models each Y neighbor
+with a tile's port timing.
+
+Throughput
+~~~~~~~~~~
+
+A sender can have at most as many flits outstanding on a VC as the VC is deep,
+and each credit comes back after one loop.
+
+* Both data VCs of depth D on a folded X link sustain min(1, 2D/7) flits per
+  cycle. Depth 5 gives full rate, and depth 2 gives 4/7 (57%).
+* One VC sustains min(1, D/7) on an X link and min(1, D/5) on a Y link. One VC
+  of depth 5 therefore covers the Y loop.
+* A single stream whose X route crosses the wrap link is held to one VC on the
+  links before and after the wrap, so alone it gets min(1, D/7) there (71% at
+  depth 5). A link that also carries other traffic still runs at full rate.
+* The local input of the crossbar carries the compute tile's data and the
+  notifications that the tile returns. With packets of L flits, each packet
+  delivered to the tile adds one notification, so at saturation the compute
+  tile injects at most L/(L+1) flit per cycle (0.8 for L = 4).
+  ``saturation_pct`` counts both classes.
+
+Virtual channels
+----------------
+
+Every link has four VCs. VCs 0 and 1 form the data class and VCs 2 and 3 the
+notification class. Data VCs are ``DATA_VC_DEPTH`` flits deep and notification
+VCs 2 flits deep, all flop FIFOs with a clock gate per entry. The VC class rule
+is tabulated in the interface, section Routing and the VC class rule. In short,
+a packet whose route in the current dimension crosses the wrap link starts on
+the first VC and is forced to the second after the wrap, the wrap link itself
+may use either VC, and a packet that does not cross may take either VC and
+keeps it. The rule is applied at injection and again at the turn from X to Y.
+The X dateline is the wrap link between logical nodes 7 and 0, and the Y
+dateline is the wrap between rows 7 and 0.
+
+The rule keeps the channel dependency graph of each class acyclic. Take one
+direction of one ring, with links 0 to 7 and link 7 as the wrap, and number its
+channels as follows:
+
+* the first VC of link i is channel i (0 to 6),
+* both VCs of the wrap link are channel 7,
+* the second VC of link i is channel 8 + i (8 to 14).
+
+A packet that does not cross stays on one VC over links of rising index, so its
+channel numbers rise. A crossing packet climbs the first VC to the wrap, takes
+the wrap once, and continues on the second VC over links that lie before its
+source, because a route is at most four hops. Its channel numbers also rise.
+No packet uses the wrap link twice, so the freedom on the wrap link adds no
+dependency between its two VCs. Dimension order puts all X channels ahead of
+the Y channels. Between the classes, delivering a data packet can wait for its
+notification to be sent, but a notification does not wait for data, because the
+source's local unit consumes it without waiting and it does not reach a compute
+tile. The notification class therefore always drains.
+
+Where the rule allows either VC the router takes a free one, so packets between
+one source and one destination can overtake each other. Flits of one packet
+stay in order.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - modules
+     - contents
+   * - input unit, five per tile
+     - ``input_unit``, ``vc_fifo``, ``route_compute``
+     - VC FIFOs, VC state, route and the class rule
+   * - allocator
+     - ``vc_allocator``, ``switch_allocator``, ``rr_arbiter``
+     - separable VC and switch allocators with the credit check
+   * - crossbar and output unit
+     - ``crossbar``, ``output_unit``
+     - 5x5 crossbar of 136 bits, credit counters per downstream VC, marking
+   * - local unit
+     - ``local_unit``, ``throttle_table``
+     - injection under the throttle, ejection, notification return and
+       consumption
+   * - top logic
+     - ``noc_row``, ``link_pipe``, ``ahb_regs``, ``cfg_cdc``, ``cfg_pipe``,
+       ``reset_sync``
+     - links, register slave, clock crossing, configuration and reset
+       distribution
+   * - wrappers
+     - ``clock_gate``, ``sync_cell``
+     - the only kit cells instantiated in the RTL (ICGx1 and two flops)
+
+* The output unit marks a data flit when the credit count of its downstream data
+  VC has stayed under the programmed threshold for the programmed window. A
+  notification's mark bit passes unchanged. The exact rule is in the interface,
+  section Marking.
+* The local unit injects under a throttle of 64 entries, one per destination,
+  each with a window and an in-flight count. Lookup and update each complete in
+  one cycle. The interface, section Injection throttle, gives the rules and the
+  outcome when an injection, a notification and a timer step meet on one entry.
+* On ejection of a data packet the local unit returns a one-flit notification
+  to the source on VC 2 or 3, carrying the packet's mark.
+
+Physical order and X links
+--------------------------
+
+Slot s, counted from the west, holds logical X node L(s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - logical node
+     - 0
+     - 7
+     - 1
+     - 6
+     - 2
+     - 5
+     - 3
+     - 4
+   * - X+ faces
+     - east
+     - west
+     - east
+     - west
+     - east
+     - west
+     - east
+     - west
+
+All tiles are placed in R0, so a tile's physical link ports are ``west_`` and
+``east_``, and the tile maps them to X+ and X- from its own X coordinate (X+
+faces east when x < 4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - link
+     - logical nodes
+     - passes over
+   * - slot 0 west to slot 1 west
+     - 0 and 7 (X wrap)
+     - tile 0
+   * - slot s east to slot s+2 west, s = 0 to 5
+     - L(s) and L(s+2)
+     - tile s+1
+   * - slot 6 east to slot 7 east
+     - 3 and 4
+     - tile 7
+
+Logical neighbors are therefore at most two tile pitches apart, and each tile
+is overflown by one bidirectional link, two 140-bit links, on M6.
+
+Link registers
+~~~~~~~~~~~~~~
+
+One direction of a link carries 137 bits forward (flit and valid) and 3 credit
+bits back, 140 bits in all, and each bit passes two registers. The first
+register of each path is in the channel or end region beside its sender and the
+second beside its receiver.
+
+* Per link end: the first stage of the outgoing flits (137), the second stage of
+  the returning credits (3), the second stage of the incoming flits (137) and the
+  first stage of the outgoing credits (3), so 280 flops.
+* Each of the seven interior channels sits beside two link ends (slot k east and
+  slot k+1 west), so it holds 560 flops.
+* Each end region sits beside one link end (slot 0 west or slot 7 east), so it
+  holds 280 flops.
+* In all, 7 x 560 + 2 x 280 = 4,480 link flops.
+
+After the scan swap 560 flops take 560 x 0.3645 = 204 um2, about a quarter of a
+12 x 69 um channel, which leaves room for the repeaters and the clock tree.
+
+Floorplan
+---------
+
+Tile pitch
+~~~~~~~~~~
+
+The supply bumps are at 50 um pitch and alternate VDD and VSS, so the pattern
+repeats every 100 um. For the grid to be the same in each tile, all tiles must
+see the same bumps, so the tile pitch is a multiple of 100 um. At the estimated
+cell area below (12,100 um2 of core per tile) the candidates give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pitch
+     - tile
+     - row
+     - ratio
+   * - 100 um
+     - 88 x 138 um
+     - 848 x 143 um
+     - 6:1
+   * - 200 um
+     - 188 x 64 um
+     - 1,648 x 69 um
+     - 24:1
+   * - 300 um
+     - 288 x 42 um
+     - 2,448 x 47 um
+     - 52:1
+
+Only 200 um meets the required 24:1. The channel takes the 12 um that the
+requirements allow, because it holds the link registers, their repeaters and
+the link turns into the tile edges, so the tile is 200 - 12 = 188 um wide.
+
+Tile size
+~~~~~~~~~
+
+The tile height follows from 62% utilization of the final routed cell area,
+not of the synthesized area. The final area is the synthesized area plus the
+scan swap (SDFHx1 is 0.073 um2 larger than DFFHQNx1) plus about 10% for the
+clock tree and repair::
+
+    H = 1.10 x (A_synth + 0.073 um2 x N_flops) / (0.62 x 188 um)
+
+H is rounded up to whole 0.27 um rows. With the plan's estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - estimate
+   * - flops per tile at depth 5
+     - 12,000
+   * - scan swap, 12,000 x 0.073 um2
+     - 876 um2
+   * - synthesized cell area that the final area implies
+     - 5,940 um2
+   * - tree and repair, 10% of 6,818 um2
+     - 682 um2
+   * - final routed cell area
+     - 7,500 um2
+   * - core area at 62%
+     - 12,100 um2
+   * - tile
+     - 188 x 64 um
+
+The first synthesis replaces these estimates, and its figures are recorded with
+the runs.
+
+Row outline
+~~~~~~~~~~~
+
+The row width is the west end region, eight tiles, seven channels and the east
+end region: 40 + 8 x 188 + 7 x 12 + 20 = 1,648 um. The height is the tile
+height plus a margin of about 2.5 um on the north and south edges between the
+tiles and the row boundary, 69 um in all. That gives 1,648 / 69 = 23.9:1
+(estimate).
+
+The width is fixed by the pitch, so more cell area only makes the row taller
+and the ratio lower. Each 1% of final cell area adds about 0.64 um of height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - final cells per tile (estimate)
+     - tile height
+     - row
+     - ratio
+   * - 7,500 um2
+     - 64.3 um
+     - 1,648 x 69.3 um
+     - 23.8:1
+   * - 8,250 um2 (+10%)
+     - 70.8 um
+     - 1,648 x 75.8 um
+     - 21.7:1
+   * - 9,000 um2 (+20%)
+     - 77.2 um
+     - 1,648 x 82.2 um
+     - 20.0:1
+
+We report the measured ratio against 24:1. The outline is final at RTL freeze.
+
+Regions
+~~~~~~~
+
+* West end region (about 40 um): the AHB slave and register file, the
+  configuration crossing, the reset synchronizers, the clock entry, the scan
+  ports and the 280 link flops of slot 0 west.
+* Channels (12 um): the link flops of the two link ends beside them and the
+  last ``cfg_pipe`` stage of the tile to their east.
+* East end region (about 20 um): the 280 link flops of slot 7 east.
+
+Tile pins
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile edge
+     - pins
+     - count
+   * - north
+     - ``yp_`` and ``lcl_``, in the compute tile's pin order
+     - 551
+   * - south
+     - ``ym_``, and ``noc_clk`` at the middle of the edge
+     - 281
+   * - west
+     - ``west_``, ``cfg_``, ``noc_rst_n``, ``scan_``
+     - 343
+   * - east
+     - ``east_``
+     - 280
+
+The north edge has 188 / 0.048 = 3,900 vertical M5 tracks for 551 pins, and
+the west edge, at the estimated height, 64 / 0.048 = 1,330 M4 tracks for 343
+pins. Each tile's north and
+south pins face the row's pins directly, with no crossing.
+
+Inside the tile the data flows from the edges to the center and back. Each
+input unit sits beside its port, the allocator and crossbar at the center, and
+the Y and local output registers beside their ports. The X outputs run
+unregistered from the crossbar to their edge.
+
+Over each tile M6 has about 64 / 0.064 = 1,000 horizontal tracks (estimate). The overflying link
+takes 280 of them, and the vias from the M8 straps land in the same layer.
+
+Clocks, resets and configuration
+--------------------------------
+
+* ``noc_clk`` enters at the west end and runs to a driver at the center of the
+  row, which feeds a balanced tree to the eight tile clock pins and the channel
+  registers. The tree allows for each tile's own insertion delay, taken from
+  its timing view.
+* ``hclk`` clocks only the west end region.
+* ``ahb_regs`` holds all registers on ``hclk``. A write to COMMIT copies them,
+  with a ``configured`` bit set, into a snapshot register, and ``cfg_cdc`` moves
+  the snapshot into ``noc_clk`` shadow registers by a four-phase request and
+  acknowledge handshake. The snapshot does not change while a request is live,
+  whatever the resets do, so a commit is applied whole or not at all.
+* ``cfg_pipe`` carries the shadows and the synchronized ``noc_rst_n`` to every
+  tile through the same number of register stages. All tile and link registers
+  therefore leave reset in the same cycle and take a new configuration in the
+  same cycle.
+* No input unit routes and no local port is ready until ``configured`` is set,
+  so the network does not run on reset-value coordinates.
+* ``noc_rst_n`` resets the whole network and must be asserted in every row
+  together, because a Y link can neither refuse a flit nor resynchronize its
+  credits. After it the network reloads the last committed snapshot before any
+  local port is ready.
+* ``hresetn`` alone returns the registers to their reset values, and the
+  network keeps running on its last snapshot.
+
+The register map, the commit rules, each reset's minimum length and the first
+cycle in which each port accepts a transfer are in the interface, sections
+AHB-Lite registers and Resets.
+
+Scan and clock gating
+---------------------
+
+The design has full scan on SDFHx1 flops. The flops are swapped after the
+floorplan and stitched by location after a first global placement, both by odb
+scripts. SDFHx1 has only an inverted output, so the shift data inverts at every
+flop, and the scan shift simulation accounts for it. Clock gates take
+``scan_en`` on their test enable, so all flops shift.
+
+Each tile has ceil(N_flops / 1,500) chains. At the estimated 12,000 flops that
+is ceil(12,000 / 1,500) = 8 chains. The count is fixed at the first synthesis
+and declared in the tile RTL with its outputs tied low until stitching. At the
+row:
+
+* chains 0 to 7 each pass through the same chain of every tile, from slot 0 to
+  slot 7, about 8 x 1,500 = 12,000 flops each (estimate),
+* chains 8 to 11 hold the row's own ``noc_clk`` flops, which are the 4,480 link
+  flops, ``cfg_pipe`` and the noc side of the crossing,
+* chain 12 holds the row's ``hclk`` flops.
+
+No chain mixes ``noc_clk`` and ``hclk`` flops. The row ports are
+``scan_in[12:0]`` and ``scan_out[12:0]``, as the interface lists them.
+
+Power grid
+----------
+
+Two bump rows 50 um apart run along the strip. In each row the bumps alternate
+VDD and VSS at 50 um pitch, and the two rows are offset so that VDD faces VSS.
+Each 200 um tile pitch therefore sees the same eight bumps, four of each rail.
+
+* The top grid is M9 under the bumps and M8 along the strip, with vias through
+  M7 and M6 onto the tile's M5 straps.
+* The tile grid is M1 and M2 rails and M5 straps, denser at the center where
+  the crossbar sits, and identical in all tiles.
+* Each bump is a pad of 25 x 25 um. Sign-off feeds each bump at points on the
+  M9 straps under its pad footprint, not at all top straps.
+
+The limit is 3% static drop per rail at 1.25 times the power of the peak
+workload. Static drop is linear in current, so at the workload's own power the
+limit is 3% / 1.25 = 2.4%. Drops of the tile and the row add, and we share the
+2.4% as 0.3% in the tile and 2.1% in the row. The row's share is the tight one.
+At an estimated 1.5 W/mm2 and 7.6 mA a bump, a bump fed at a single point reads
+about 3.6% in the row alone, and one fed over its pad footprint about 1.7%. A
+tile's own drop is nearer 0.2% (estimates).
+
+The per-rail IR map at 1.25 times the workload's power is made by the project's
+own script.
+
+Timing budgets
+--------------
+
+Switch allocation
+~~~~~~~~~~~~~~~~~
+
+SA is the tightest stage. At SS its logic and wire get::
+
+    709 - 25 (uncertainty) - 35.5 (5% OCV) - 100 (flop clock-to-output and
+    setup, estimate) = about 548 ps
+
+SA contains no FIFO read, which is in ST. Only the X credit bypass joins it
+from the tile edge, because Y and local credits are registered.
+
+Row ports
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input and output delay
+     - left inside the block after uncertainty
+   * - ``yp_*``, ``ym_*``
+     - ``noc_clk``
+     - 390 ps
+     - 294 ps
+   * - ``lcl_*``
+     - ``noc_clk``
+     - 285 ps
+     - 399 ps
+   * - ``ahb_*``
+     - ``hclk``
+     - 900 ps
+     - 1,040 ps
+
+The delays count from the mean clock arrival in ``func``, with a BUFx4 driver
+and a 10 fF load. The ``shift`` constraints give all ports, scan ports
+included, a delay against the 10 ns clocks, so nothing is unconstrained in
+either mode.
+
+Tile ports
+~~~~~~~~~~
+
+The tile's own port budgets are derived from the row and are not locked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile ports
+     - budget
+     - derivation (estimates)
+   * - ``west_``, ``east_`` inputs
+     - arrive about 80 ps after the clock edge
+     - a link register in the adjacent channel launches them, with about 70 ps
+       clock-to-output at SS and about 10 ps of wire across the channel
+   * - ``west_``, ``east_`` flit and valid outputs
+     - reach the pin about 100 ps before the next edge
+     - a link register in the adjacent channel captures them. The 100 ps holds
+       its setup (about 30 ps for the scan flop at SS), the wire and the skew
+       between the row's tree and the tile's own tree
+   * - ``yp_``, ``ym_``, ``lcl_``
+     - the row budgets above plus the short wire to the row pin
+     - the tile's north and south pins face the row pins
+   * - ``cfg_``, ``noc_rst_n``
+     - registered
+     - the last ``cfg_pipe`` stage sits beside the tile's west edge
+
+An X credit input therefore starts SA at about the time an internal flop
+output would, and costs it only the wire from the tile edge to the allocator.
+The X output path from the SA grant register through the FIFO read and the
+crossbar to the tile edge gets 709 - 25 - 35.5 - 100 - 80 = about 470 ps, where
+80 ps is the grant register's clock-to-output (estimate).
+
+Other paths
+~~~~~~~~~~~
+
+* A link register drives the next one across a whole tile (about 200 um of M6)
+  with no repeater, because no cell can sit over the hardened tile. The path
+  has the whole cycle.
+* Crossings between the clocks and the asynchronous reset inputs are bounded by
+  set_max_delay of at most 709 ps.
+* SLVT cells are at most 35% of the cells at each level. LVT is free.
+
+Size parameter
+--------------
+
+``DATA_VC_DEPTH`` is planned at 5 and accepted from 2 to 6. The estimates are
+41,000 cells a tile at depth 5 and 25,000 at 2, about 5,300 cells a step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - depth
+     - folded X link, both data VCs
+     - one VC on a Y link
+   * - 2
+     - 4/7
+     - 2/5
+   * - 3
+     - 6/7
+     - 3/5
+   * - 4
+     - full
+     - 4/5
+   * - 5 and 6
+     - full
+     - full
+
+Depth 5 is the smallest at which one VC covers the Y loop, so a Y link runs at
+full rate even when its traffic is on one VC. The first synthesis
+count at depth 5 decides, against the sign-off capacity of about 110,000 cells
+in one level and the row outline above. The chosen depth and the counts behind
+it are recorded with the runs. The tile's chain count and scan ports follow the
+flop count at the chosen depth.
+
+Verification
+------------
+
+The credit and dateline link protocol is model-checked before the input unit
+and allocator RTL. The document "Protocol models" describes the message model
+and the pipeline model, what they check and leave out, and the cases that they
+turned into bench tests.
+
+Two self-checking testbenches share one reference model (``noc_model_pkg``).
+The tile bench drives one ``noc_tile`` with its four link neighbors, its
+compute tile and its configuration modeled. The row bench drives ``noc_row``
+with the Y neighbors, the compute tiles and an AHB-Lite master modeled, and
+keeps the tiles as RTL. The tile has a bench of its own so that gate-level
+simulation and power run on one tile netlist rather than eight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - tile bench
+     - row bench
+   * - ``test=workload``
+     - all inputs at full injection, each flit checked
+     - all local ports and Y inputs at full injection, the peak workload and
+       the power activity, VC use and flits per class per link
+   * - ``test=link``
+     - both data VCs through the tile, and one VC alone
+     - slot 6 to slot 7, and slot 1 to slot 0 over the X wrap link, marking off
+   * - ``test=latency``
+     - uncontended head flits, cycle by cycle
+     - uncontended head flits over different X and Y hop counts
+   * - ``test=marking``, ``test=throttle``
+     - exact against the model
+     - throttle and marking runs against the model
+   * - ``test=vc_rule``
+     - each case of the class rule, wrap positions and X-to-Y turns
+     -
+   * - reset runs
+     - ``noc_rst_n`` mid-traffic, at minimum length, from a random start
+     - each reset alone, together, mid-traffic, at minimum length, from a random
+       start, in each cycle of a commit and with an access in the first cycle
+       after it ends
+   * - ``test=registers``
+     -
+     - reset values, masks, error responses, commit and status
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+   * - ``hop_latency_cycles``
+     - at most 8 (7 expected on the X ring)
+   * - ``xlink_rate_pct``
+     - at least 99, the lower of the two streams of the row's ``test=link``
+   * - ``saturation_pct``
+     - recorded, both classes counted
+
+Sign-off and the project's own checks:
+
+* CI runs the sign-off command's lock, design and bench checks, then mutants
+  and coverage as they come in, the flow at full size through detailed routing
+  at both levels, and an equivalence proof of the last netlist.
+* CI runs the early sign-off check in both modes at both levels, and a
+  floorplan check of utilization, keep-outs, pin sides, chains and routing
+  layers.
+* An early static IR run per rail on the floorplanned row.
+* The tile's gate-level simulation and power by sign-off on the tile alone.
+* A scan shift simulation through every chain, a four-state simulation in which
+  no control output is unknown after reset, flat timing across the hierarchy,
+  and the per-rail IR map at 1.25 times the power.
+* A run that puts all final netlists into the row bench gives the exit figures
+  for hop latency and saturation throughput.

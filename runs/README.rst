@@ -1,0 +1,46 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - noc_tile synthesis, depth 5 (:doc:`noc_tile_synth`)
+     - synthesis
+     - -10 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5,928.8
+   * - noc_tile placement A (:doc:`noc_tile_place`)
+     - placement
+     - -5.1
+     - -7.5
+     - n/a
+     - n/a
+     - n/a
+     - 6,997.8
+   * - noc_tile placement G (:doc:`noc_tile_place`)
+     - placement
+     - -2.7
+     - -3.7
+     - -8.8
+     - 0.098
+     - not routed
+     - 7,021.1
+   * - noc_row placement trial (:doc:`noc_row_scan_out`)
+     - placement
+     - -145.4
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
