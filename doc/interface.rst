@@ -89,7 +89,7 @@ direction (X+ or Y+). A packet whose destination equals the current router's
 coordinates is ejected on the local port. A packet never leaves on the port it
 came in on, so the crossbar has no path from the local input to the local
 output. The compute tile must therefore never address its own tile. The outcome of
-such a packet is undefined, and the bench never sends one.
+such a packet is undefined.
 
 The X dateline is the wrap link between logical nodes 7 and 0, and the Y
 dateline is the wrap link between rows 7 and 0. Each ring therefore has one
