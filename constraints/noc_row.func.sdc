@@ -50,24 +50,17 @@ set_output_delay {*}$ahb_outside -max 900 $ahb_outputs
 set_output_delay {*}$ahb_outside -min 0 $ahb_outputs
 
 # Scan ports, timed in functional mode too because SI pins keep their checks.
-# Chains 0 to 11 run on noc_clk and chain 12 on hclk.
-set noc_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
-set noc_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
+# Chains 0 to 14 run on noc_clk and chain 15 on hclk.
+set noc_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set noc_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_input_delay {*}$noc_outside -max 300 $noc_scan_inputs
 set_input_delay {*}$noc_outside -min 0 $noc_scan_inputs
 set_output_delay {*}$noc_outside -max 300 $noc_scan_outputs
 set_output_delay {*}$noc_outside -min 0 $noc_scan_outputs
-set_input_delay {*}$ahb_outside -max 900 [get_ports {scan_in[12]}]
-set_input_delay {*}$ahb_outside -min 0 [get_ports {scan_in[12]}]
-set_output_delay {*}$ahb_outside -max 900 [get_ports {scan_out[12]}]
-set_output_delay {*}$ahb_outside -min 0 [get_ports {scan_out[12]}]
-
-# Chains 0 to 7 leave the last tile at the east end and run back to their port
-# at the west end, about 1.6 mm. The tester reads scan_out in shift mode only,
-# so in functional mode these ports get four noc_clk cycles; hold stays as for
-# one cycle.
-set_multicycle_path -setup 4 -to [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_multicycle_path -hold 3 -to [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$ahb_outside -max 900 [get_ports {scan_in[15]}]
+set_input_delay {*}$ahb_outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$ahb_outside -max 900 [get_ports {scan_out[15]}]
+set_output_delay {*}$ahb_outside -min 0 [get_ports {scan_out[15]}]
 
 # ASYNCHRONOUS RESETS
 # noc_rst_n and hresetn are asynchronous to both clocks and enter through a

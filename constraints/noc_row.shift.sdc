@@ -21,14 +21,14 @@ set_load 10 [all_outputs]
 # PORT BUDGETS
 # Every port keeps a delay in shift too, so that no path is left unconstrained.
 # A fifth of the 10 ns period is given to the outside on both sides. The AHB
-# ports and scan chain 12 belong to hclk, the rest to noc_clk.
+# ports and scan chain 15 belong to hclk, the rest to noc_clk.
 source /opt/signoff/sdc.tcl
 set noc_outside [at_mean_arrival noc_clk]
 set ahb_outside [at_mean_arrival hclk]
-set ahb_inputs [get_ports {ahb_* scan_in[12]} -filter "direction == input"]
-set ahb_outputs [get_ports {ahb_* scan_out[12]} -filter "direction == output"]
-set noc_inputs [get_ports {yp_in_* ym_in_* lcl_* scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]} -filter "direction == input"]
-set noc_outputs [get_ports {yp_out_* ym_out_* lcl_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]} -filter "direction == output"]
+set ahb_inputs [get_ports {ahb_* scan_in[15]} -filter "direction == input"]
+set ahb_outputs [get_ports {ahb_* scan_out[15]} -filter "direction == output"]
+set noc_inputs [get_ports {yp_in_* ym_in_* lcl_* scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]} -filter "direction == input"]
+set noc_outputs [get_ports {yp_out_* ym_out_* lcl_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]} -filter "direction == output"]
 set_input_delay {*}$noc_outside -max 2000 $noc_inputs
 set_input_delay {*}$noc_outside -min 0 $noc_inputs
 set_output_delay {*}$noc_outside -max 2000 $noc_outputs

@@ -19,7 +19,7 @@ set pin_layer_side M4           ;# horizontal, east and west edges
 set pin_layer_top M5            ;# vertical, north and south edges
 
 # SCAN
-set scan_chains 8
+set scan_chains 10
 set scan_buffer BUFx4_ASAP7_75t_R
 set scan_fanout 24              ;# scan_en loads per leaf buffer
 

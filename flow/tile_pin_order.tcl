@@ -20,7 +20,7 @@ set west_order {
   west_out_credit 3  west_out_valid 1  west_out_flit 136
   noc_rst_n 1  cfg_configured 1  cfg_x 3  cfg_y 3  cfg_mark_threshold 3  cfg_mark_window 8
   cfg_window_limit 6  cfg_decrease_shift 2  cfg_increase_step 3  cfg_timer_period 16
-  scan_en 1  scan_in 8  scan_out 8
+  scan_en 1  scan_in 10  scan_out 10
 }
 set east_order {
   east_in_valid 1  east_in_flit 136  east_in_credit 3

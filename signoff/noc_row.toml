@@ -17,7 +17,7 @@ sdc = ["constraints/noc_row.shift.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "chains 8 to 12 of the row's own flops are stitched after global placement; the RTL ties their scan_out low"
+reason = "chains 10 to 15 of the row's own flops are stitched after global placement; the RTL ties their scan_out low"
 
 # Scan shift moves through the synchronizers' scan multiplexers, which no
 # synchronizer scheme describes; the shift test covers those paths.

@@ -1,0 +1,166 @@
+// Input port of the router with four VC buffers and their route and VC state.
+module input_unit #(
+  parameter PORT          = 0,
+  parameter DATA_VC_DEPTH = 5
+) (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         test_enable,
+  input  wire         cfg_configured,
+  input  wire [2:0]   cfg_x,
+  input  wire [2:0]   cfg_y,
+
+  // link side
+  input  wire [135:0] in_flit,
+  input  wire         in_valid,
+  output wire [2:0]   out_credit,
+
+  // VC allocation
+  output wire [3:0]   route_request,
+  output wire [19:0]  vc_port,         // 5 bits per VC, one-hot
+  output wire [7:0]   vc_mask,         // 2 bits per VC
+  input  wire [3:0]   va_grant,
+  input  wire [3:0]   va_second,       // granted the second VC of the class
+
+  // switch allocation
+  output wire [3:0]   vc_active,
+  output wire [3:0]   vc_nonempty,
+  output wire [3:0]   vc_head_tail,
+  output wire [3:0]   vc_second,       // holds the second VC of the class
+  input  wire [3:0]   sa_grant,
+
+  // switch traversal
+  output wire [133:0] st_flit          // without the VC field
+);
+
+  reg  [3:0]   st_select;        // VC granted in the previous cycle
+  reg          credit_valid;
+  reg  [1:0]   credit_vc;
+  wire [133:0] stored_flit;
+  wire [535:0] read_flits;
+  reg  [133:0] st_mux;
+  integer      k;
+
+  // The VC field is implied by the FIFO and is not stored.
+  assign stored_flit = {in_flit[135:130], in_flit[127:0]};
+
+  // VIRTUAL CHANNELS
+  genvar v;
+  generate
+    for (v = 0; v < 4; v = v + 1) begin : vc
+      localparam DEPTH = (v < 2) ? DATA_VC_DEPTH : 2;
+
+      wire       push;
+      wire [5:0] head_dest;
+      wire [4:0] rc_port;
+      wire [1:0] rc_mask;
+      reg        routed;      // waiting for VC allocation
+      reg        active;      // holds an output VC
+      reg  [4:0] port;
+      reg  [1:0] mask;
+      reg        second;
+
+      assign push = in_valid & (in_flit[129:128] == v);
+
+      vc_fifo #(
+        .DEPTH (DEPTH)
+      ) u_fifo (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_enable (test_enable),
+        .push        (push),
+        .push_flit   (stored_flit),
+        .pop         (sa_grant[v]),
+        .nonempty    (vc_nonempty[v]),
+        .head_dest   (head_dest),
+        .head_tail   (vc_head_tail[v]),
+        .read_flit   (read_flits[v*134 +: 134])
+      );
+
+      route_compute #(
+        .PORT (PORT),
+        .VC   (v)
+      ) u_route (
+        .cfg_x    (cfg_x),
+        .cfg_y    (cfg_y),
+        .dest_x   (head_dest[2:0]),
+        .dest_y   (head_dest[5:3]),
+        .out_port (rc_port),
+        .vc_mask  (rc_mask)
+      );
+
+      // State. A head flit is routed in the cycle after it reaches the FIFO
+      // head, allocated in the next, and the VC stays active until its tail
+      // wins switch allocation.
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          routed <= 1'b0;
+          active <= 1'b0;
+        end else if (active) begin
+          if (sa_grant[v] & vc_head_tail[v]) begin
+            active <= 1'b0;
+          end
+        end else if (routed) begin
+          if (va_grant[v]) begin
+            routed <= 1'b0;
+            active <= 1'b1;
+          end
+        end else if (vc_nonempty[v] & cfg_configured) begin
+          routed <= 1'b1;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          port <= 5'd0;
+          mask <= 2'd0;
+        end else if (~routed & ~active & vc_nonempty[v] & cfg_configured) begin
+          port <= rc_port;
+          mask <= rc_mask;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          second <= 1'b0;
+        end else if (routed & va_grant[v]) begin
+          second <= va_second[v];
+        end
+      end
+
+      assign route_request[v] = routed;
+      assign vc_port[v*5 +: 5] = port;
+      assign vc_mask[v*2 +: 2] = mask;
+      assign vc_active[v] = active;
+      assign vc_second[v] = second;
+    end
+  endgenerate
+
+  // CREDIT RETURN
+  // The slot is freed at the grant edge, so the credit leaves from a
+  // register in the cycle the flit crosses the switch.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      st_select <= 4'd0;
+      credit_valid <= 1'b0;
+      credit_vc <= 2'd0;
+    end else begin
+      st_select <= sa_grant;
+      credit_valid <= |sa_grant;
+      credit_vc <= {sa_grant[3] | sa_grant[2], sa_grant[3] | sa_grant[1]};
+    end
+  end
+
+  assign out_credit = {credit_valid, credit_vc};
+
+  // SWITCH TRAVERSAL READ
+  always @(*) begin
+    st_mux = 134'd0;
+    for (k = 0; k < 4; k = k + 1) begin
+      st_mux = st_mux | ({134{st_select[k]}} & read_flits[k*134 +: 134]);
+    end
+  end
+
+  assign st_flit = st_mux;
+
+endmodule

@@ -1,0 +1,56 @@
+// One direction of a folded X link with two register stages each way.
+module link_pipe (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire [135:0] in_flit,
+  input  wire         in_valid,
+  output wire [135:0] out_flit,
+  output wire         out_valid,
+  input  wire [2:0]   in_credit,      // from the receiver
+  output wire [2:0]   out_credit      // to the sender
+);
+
+  reg [135:0] flit_stage1;            // beside the sender
+  reg         valid_stage1;
+  reg [135:0] flit_stage2;            // beside the receiver
+  reg         valid_stage2;
+  reg [2:0]   credit_stage1;          // beside the receiver
+  reg [2:0]   credit_stage2;          // beside the sender
+
+  // FLIT
+  always @(posedge clk) begin
+    flit_stage1 <= in_flit;
+    flit_stage2 <= flit_stage1;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      valid_stage1 <= 1'b0;
+      valid_stage2 <= 1'b0;
+    end else begin
+      valid_stage1 <= in_valid;
+      valid_stage2 <= valid_stage1;
+    end
+  end
+
+  // CREDIT
+  always @(posedge clk) begin
+    credit_stage1[1:0] <= in_credit[1:0];
+    credit_stage2[1:0] <= credit_stage1[1:0];
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      credit_stage1[2] <= 1'b0;
+      credit_stage2[2] <= 1'b0;
+    end else begin
+      credit_stage1[2] <= in_credit[2];
+      credit_stage2[2] <= credit_stage1[2];
+    end
+  end
+
+  assign out_flit = flit_stage2;
+  assign out_valid = valid_stage2;
+  assign out_credit = credit_stage2;
+
+endmodule
