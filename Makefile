@@ -12,7 +12,7 @@ RTL := $(sort $(wildcard rtl/*.v))
 TILE_PDN ?= flow/pdn_tile.tcl
 export TILE_PDN
 
-.PHONY: test synth-tile synth-row place-tile abstract-tile equivalence early check-floorplan FORCE
+.PHONY: pictures test synth-tile synth-row place-tile abstract-tile equivalence early check-floorplan FORCE
 FORCE:
 
 # SYNTHESIS
@@ -97,6 +97,21 @@ check-floorplan: $(TILE)/placed.def $(if $(wildcard flow/row.mk),$(ROW)/placed.d
 	CHECK_LEVEL=row openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # CI
-test: synth-tile synth-row place-tile abstract-tile $(if $(wildcard flow/row.mk),place-row) equivalence early check-floorplan
+# Sign-off's function group as far as the project has reached it, then the
+# flow at full size through placement at both levels, equivalence, early
+# sign-off and the floorplan check.
+FUNCTION_CHECKS ?= lock,design,bench
+export FUNCTION_CHECKS
+
+test:
+	scripts/run_checks.sh
+
+# LAYOUT PICTURES
+# The pictures in doc/images are generated here and committed with this rule.
+pictures: $(TILE)/placed.def $(ROW)/placed.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TILE)/placed.def PICTURE_OUT=doc/images/noc_tile_placed.png PICTURE_WIDTH=800 \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ROW)/placed.def PICTURE_MACRO_LEF=$(TILE)/noc_tile.lef PICTURE_OUT=doc/images/noc_row_placed.png PICTURE_WIDTH=1600 \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
 
 -include flow/row.mk

@@ -12,6 +12,14 @@ Runs
      - overflow
      - DRC
      - area (um2)
+   * - noc_tile synthesis, depths 2, 5 and 6 (:doc:`noc_tile_size`)
+     - synthesis
+     - -13, -10, -22 (estimates)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4,246.9, 5,928.8, 6,320.2
    * - noc_tile synthesis, depth 5 (:doc:`noc_tile_synth`)
      - synthesis
      - -10 (estimate)
@@ -44,3 +52,11 @@ Runs
      - n/a
      - not routed
      - n/a
+   * - noc_tile placement at depth 6, 10 chains (:doc:`noc_tile_size`)
+     - placement
+     - -8.0
+     - -44.4
+     - n/a
+     - n/a
+     - not routed
+     - 7,646.6
