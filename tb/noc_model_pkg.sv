@@ -440,10 +440,13 @@ package noc_model_pkg;
         end
       end
 
+      // A timer step on the entry of a marked notification is lost, though the pointer moves on.
       if (period != 0) begin
         if (timer + 1 >= period) begin
-          raised = {1'b0, window[pointer]} + {4'd0, step};
-          window[pointer] = raised > {1'b0, limit} ? limit : raised[5:0];
+          if (!(notif && notif_mark && notif_src == pointer)) begin
+            raised = {1'b0, window[pointer]} + {4'd0, step};
+            window[pointer] = raised > {1'b0, limit} ? limit : raised[5:0];
+          end
           pointer = pointer + 6'd1;
           timer = 0;
         end else begin
