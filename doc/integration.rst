@@ -59,7 +59,7 @@ Row pins
      - 2,240
    * - west
      - ``noc_clk``, ``noc_rst_n``, ``hclk``, ``hresetn``, ``ahb_*``,
-       ``scan_en``, ``scan_in[12:0]``, ``scan_out[12:0]``
+       ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - 117
    * - east
      - none

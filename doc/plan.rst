@@ -430,8 +430,14 @@ H is rounded up to whole 0.27 um rows. With the plan's estimates:
    * - tile
      - 188 x 64 um
 
-The first synthesis replaces these estimates, and its figures are recorded with
-the runs.
+The first synthesis replaced these estimates. The tile synthesized to 24,062
+cells at depth 2, 31,876 at depth 5 and 32,944 at depth 6, so we chose
+``DATA_VC_DEPTH`` = 6, the depth whose count comes nearest 41,000 (the run
+record "Tile size: choice of DATA_VC_DEPTH" has the figures). At depth 6 the
+tile has 14,162 flops and 6,360 um2 of synthesized cells. The same formula then
+gives a core of 64.26 um in height, and the tile abstract is 65.34 um tall with
+its core margins. The tile is about 20% smaller in cells than the plan's
+estimate, and nothing was added to close the gap.
 
 Row outline
 ~~~~~~~~~~~
@@ -551,19 +557,20 @@ scripts. SDFHx1 has only an inverted output, so the shift data inverts at every
 flop, and the scan shift simulation accounts for it. Clock gates take
 ``scan_en`` on their test enable, so all flops shift.
 
-Each tile has ceil(N_flops / 1,500) chains. At the estimated 12,000 flops that
-is ceil(12,000 / 1,500) = 8 chains. The count is fixed at the first synthesis
-and declared in the tile RTL with its outputs tied low until stitching. At the
-row:
+Each tile has ceil(N_flops / 1,500) chains. The first synthesis at depth 6
+gave 14,096 flops, so the tile has ceil(14,096 / 1,500) = 10 chains, declared
+in the tile RTL with their outputs tied low until stitching. At the row:
 
-* chains 0 to 7 each pass through the same chain of every tile, from slot 0 to
-  slot 7, about 8 x 1,500 = 12,000 flops each (estimate),
-* chains 8 to 11 hold the row's own ``noc_clk`` flops, which are the 4,480 link
-  flops, ``cfg_pipe`` and the noc side of the crossing,
-* chain 12 holds the row's ``hclk`` flops.
+* chains 0 to 9 each pass through the same chain of every tile in the slot
+  order 0, 2, 4, 6, 7, 5, 3, 1, so that every chain starts and ends near the
+  scan ports at the west end, about 8 x 1,420 = 11,300 flops each,
+* chains 10 to 14 hold the row's own ``noc_clk`` flops (6,024: the 4,480 link
+  flops, ``cfg_pipe`` and the noc side of the crossing), ceil(6,024 / 1,500)
+  = 5 chains,
+* chain 15 holds the row's ``hclk`` flops.
 
 No chain mixes ``noc_clk`` and ``hclk`` flops. The row ports are
-``scan_in[12:0]`` and ``scan_out[12:0]``, as the interface lists them.
+``scan_in[15:0]`` and ``scan_out[15:0]``, as the interface lists them.
 
 Power grid
 ----------
@@ -701,11 +708,12 @@ Size parameter
      - full
 
 Depth 5 is the smallest at which one VC covers the Y loop, so a Y link runs at
-full rate even when its traffic is on one VC. The first synthesis
-count at depth 5 decides, against the sign-off capacity of about 110,000 cells
-in one level and the row outline above. The chosen depth and the counts behind
-it are recorded with the runs. The tile's chain count and scan ports follow the
-flop count at the chosen depth.
+full rate even when its traffic is on one VC. The first synthesis counted
+24,062 cells at depth 2, 31,876 at depth 5 and 32,944 at depth 6, about 2,600
+cells a step rather than 5,300. Depth 6 comes nearest 41,000 and stays far
+inside the sign-off capacity of about 110,000 cells in one level, so the tile
+is built at depth 6. The tile's 10 chains and its scan ports follow the flop
+count at that depth.
 
 Verification
 ------------
