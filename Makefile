@@ -61,6 +61,9 @@ $(TILE)/placed.def: $(TILE)/placed.odb
 
 place-tile: $(TILE)/placed.def
 
+# Clock tree, routing and GDS of the tile (next milestone; not in the CI test yet).
+include flow/tile_route.mk
+
 # ABSTRACT VIEWS
 # Each corner's Liberty comes from a session that loads that corner alone.
 TILE_CORNERS := SS TT FF
@@ -100,7 +103,7 @@ check-floorplan: $(TILE)/placed.def $(if $(wildcard flow/row.mk),$(ROW)/placed.d
 # Sign-off's function group as far as the project has reached it, then the
 # flow at full size through placement at both levels, equivalence, early
 # sign-off and the floorplan check.
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 export FUNCTION_CHECKS
 
 test:

@@ -60,3 +60,11 @@ Runs
      - n/a
      - not routed
      - 7,646.6
+   * - noc_tile clock tree and routing C (:doc:`noc_tile_route`)
+     - detailed route, GDS
+     - -51.4
+     - -7,870.1
+     - +12.7 (SS), +5.6 (FF)
+     - 0 (adjusted: 769 edges over by 820 tracks)
+     - 0
+     - 8,351.2

@@ -1793,6 +1793,14 @@ module tile_tb;
       local_percent = 100;
     endtask
 
+    task wait_for_total(int count, int limit);
+      int waited = 0;
+      while (departed_total < count && waited < limit) begin
+        wait_cycles(1);
+        waited++;
+      end
+    endtask
+
     task run_throttle();
       tile_cfg_t values;
       bit [5:0]  first = {3'd0, 3'd3};
@@ -1805,6 +1813,7 @@ module tile_tb;
       int        notify_delay;
       int        timer_delay;
       int        expected;
+      longint    previous_exit;
 
       use_position(3'd2, 3'd0);
       reset_tile(RESET_CYCLES);
@@ -1994,6 +2003,65 @@ module tile_tb;
       expect_departures(first, expected + 1, "window of 1");
       empty_queue(first);
       $display("throttle: %0d departures checked against the model", throttle_checks);
+
+      // EVERY ENTRY
+      // The exact check is turned off here because some of these heads leave on a Y output.
+      reset_tile(RESET_CYCLES);
+      throttle_exact = 1'b0;
+      foreach (departures[entry])
+        departures[entry] = 0;
+      departed_total = 0;
+      local_in_flits = 0;
+      local_gap = 0;
+      local_percent = 100;
+      wait_cycles(3);
+      values.window_limit = 6'd1;
+      values.timer_period = 16'd0;
+      commit(values);
+      wait_cycles(4);
+
+      // a limit of 1 lets one head go to each destination
+      for (int entry = 0; entry < 64; entry++)
+        if (entry != {route_y, route_x})
+          offer_heads(6'(entry), 1);
+      wait_for_total(63, 1500);
+      for (int entry = 0; entry < 64; entry++)
+        if (entry != {route_y, route_x})
+          expect_departures(6'(entry), 1, "first head with a limit of 1");
+
+      // The second head waits for a notification from its destination. It is watched for 70 cycles, longer
+      // than a 6-bit count needs to wrap.
+      for (int entry = 0; entry < 64; entry++)
+        if (entry != {route_y, route_x}) begin
+          offer_heads(6'(entry), 1);
+          wait_cycles(70);
+          expect_departures(6'(entry), 1, "second head before its notification");
+          notify_at(6'(entry), 1'b0, cycle + 2);
+          wait_cycles(25);
+          expect_departures(6'(entry), 2, "second head after its notification");
+        end
+
+      // A raised limit reaches W only at the entry's next timer step. With C and W at 1 everywhere, the third
+      // head of each entry waits for that step. The steps visit the entries in order 20 cycles apart, and a
+      // head that follows the one before within 14 cycles went ahead of its step.
+      values.window_limit = 6'd2;
+      values.timer_period = 16'd20;
+      commit(values);
+      for (int entry = 0; entry < 64; entry++)
+        if (entry != {route_y, route_x})
+          offer_heads(6'(entry), 1);
+      previous_exit = -1;
+      for (int entry = 0; entry < 64; entry++)
+        if (entry != {route_y, route_x}) begin
+          for (int waited = 0; departures[entry] < 3 && waited < 100; waited++)
+            wait_cycles(1);
+          expect_departures(6'(entry), 3, "third head after its timer step");
+          if (departures[entry] == 3 && previous_exit >= 0 && last_local_head_exit - previous_exit < 14)
+            fail($sformatf("throttle: the head for entry %0d left %0d cycles after the one before, ahead of its timer step",
+                           entry, last_local_head_exit - previous_exit));
+          previous_exit = last_local_head_exit;
+        end
+      $display("throttle: %0d heads left over the 63 entries at limits of 1 and 2, by cycle %0d", departed_total, cycle);
       drain("throttle");
     endtask
 
@@ -2323,7 +2391,7 @@ module tile_tb;
         "latency":  begin cycle_limit = 6000;   run_latency(); end
         "link":     begin cycle_limit = 6000;   run_link(); end
         "marking":  begin cycle_limit = 12000;  run_marking(); end
-        "throttle": begin cycle_limit = 12000;  run_throttle(); end
+        "throttle": begin cycle_limit = 16000;  run_throttle(); end
         "vc_rule":  begin cycle_limit = 12000;  run_vc_rule(); end
         "reset":    begin cycle_limit = 12000;  run_reset(); end
         "config":   begin cycle_limit = 8000;   run_config(); end

@@ -1,0 +1,71 @@
+source flow/load.tcl
+
+# CORNERS
+# Setup is repaired at SS and hold at SS and FF, so both corners share the
+# session as scenes over the libraries that load.tcl has read.
+foreach lib $kit_libs(FF) {
+  read_liberty $lib
+}
+define_scene SS -liberty $kit_libs(SS)
+define_scene FF -liberty $kit_libs(FF)
+
+read_db $build/placed.odb
+read_sdc constraints/noc_tile.func.sdc
+source $kit_rc_script
+
+# The platform prices clock wires at about 51 ohm/um. The tree is routed on
+# M4 and M5, so it is estimated on M5 (19 ohm/um) to keep the buffer count and
+# insertion delay from being overbuilt.
+set_wire_rc -clock -layer M5
+
+# CLOCK TREE
+# LVT buffers, BUFx12 class at the root and the branches. The skew bound is
+# the tree's own, so that the builder does not spend skew on timing.
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_cluster_size 24
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size
+report_cts -out_file $build/cts_tree.txt
+
+# PORT BUDGETS ON THE TREE
+# The port delays count from the mean clock arrival at the registers, which
+# exists only now. The constraints are read again with the tree marked as built.
+set ::clock_tree_built 1
+read_sdc constraints/noc_tile.func.sdc
+set_propagated_clock [all_clocks]
+
+# REPAIR
+set hold_margin 5              ;# flat timing at the row reads tile hold 4 to 6 ps worse
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_skew -setup -digits 1 > $build/cts_skew.txt
+report_clock_skew -hold -digits 1 >> $build/cts_skew.txt
+report_clock_latency -digits 1 > $build/cts_latency.txt
+report_checks -path_delay max -corner SS -group_path_count 20 -fields {fanout capacitance slew} -digits 1 > $build/cts_paths.txt
+report_checks -path_delay min -corner SS -group_path_count 5 -digits 1 > $build/cts_hold_SS.txt
+report_checks -path_delay min -corner FF -group_path_count 5 -digits 1 > $build/cts_hold_FF.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/cts_electrical.txt
+
+set summary {}
+foreach scene {SS FF} {
+  lappend summary [format "%s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" $scene \
+    [worst_slack -max -corner $scene] [total_negative_slack -max -corner $scene] \
+    [worst_slack -min -corner $scene] [total_negative_slack -min -corner $scene]]
+}
+set report [open $build/cts_summary.txt w]
+puts $report [join $summary \n]
+close $report
+puts [join $summary \n]
+
+stage_checks cts
+write_db $build/cts.odb

@@ -1,0 +1,52 @@
+import glob
+import os
+import sys
+
+import pya
+
+# SOURCES
+# Run as klayout -zz -r flow/tile_gds.py -rd def=DEF -rd gds=OUT
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+def_file = globals()["def"]
+gds_file = globals()["gds"]
+lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
+lef_files += sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
+lef_files = [name for name in lef_files if "_SRAM_" not in name]
+cell_gds_files = sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_220121a.gds")))
+cell_gds_files = [name for name in cell_gds_files if "_SRAM_" not in name]
+
+# READ THE ROUTED TILE
+# The LEF list is given with full paths, because the technology file names
+# its LEF relative to the DEF and a DEF read from elsewhere loses its vias.
+# Cells come in as empty instances of their masters and are filled from the
+# kit's GDS below.
+technology = pya.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lef_files
+options.lefdef_config.macro_resolution_mode = 2
+layout = pya.Layout()
+layout.read(def_file, options)
+top = layout.top_cell()
+
+# MERGE THE CELL LAYOUTS
+for name in cell_gds_files:
+    layout.read(name)
+
+# EVERY MASTER DRAWN
+empty = []
+for cell in top.each_child_cell():
+    child = layout.cell(cell)
+    if child.is_empty() or child.is_ghost_cell():
+        empty.append(child.name)
+if empty:
+    print("cells without a layout: " + " ".join(sorted(empty)[:20]))
+    sys.exit(1)
+
+# Library cells that the tile does not use are dropped.
+for cell in list(layout.top_cells()):
+    if cell.cell_index() != top.cell_index():
+        layout.prune_cell(cell.cell_index(), -1)
+
+layout.write(gds_file)
+print("GDS %s: top %s, %d cell masters" % (gds_file, top.name, len(list(top.each_child_cell()))))
