@@ -51,6 +51,7 @@ module input_unit #(
       localparam DEPTH = (v < 2) ? DATA_VC_DEPTH : 2;
 
       wire       push;
+      wire       start_route;
       wire [5:0] head_dest;
       wire [4:0] rc_port;
       wire [1:0] rc_mask;
@@ -89,9 +90,9 @@ module input_unit #(
         .vc_mask  (rc_mask)
       );
 
-      // State. A head flit is routed in the cycle after it reaches the FIFO
-      // head, allocated in the next, and the VC stays active until its tail
-      // wins switch allocation.
+      // VC state
+      assign start_route = ~routed & ~active & vc_nonempty[v] & cfg_configured;
+
       always @(posedge clk) begin
         if (!rst_n) begin
           routed <= 1'b0;
@@ -105,7 +106,7 @@ module input_unit #(
             routed <= 1'b0;
             active <= 1'b1;
           end
-        end else if (vc_nonempty[v] & cfg_configured) begin
+        end else if (start_route) begin
           routed <= 1'b1;
         end
       end
@@ -114,7 +115,7 @@ module input_unit #(
         if (!rst_n) begin
           port <= 5'd0;
           mask <= 2'd0;
-        end else if (~routed & ~active & vc_nonempty[v] & cfg_configured) begin
+        end else if (start_route) begin
           port <= rc_port;
           mask <= rc_mask;
         end

@@ -87,7 +87,7 @@ module output_unit #(
 
       assign credit_ok[k] = nonzero | increment[k];
 
-      // Marking runs on the data VCs only.
+      // data VC marking
       if (k < 2) begin : marking
         reg  [7:0] run;
         wire       below;

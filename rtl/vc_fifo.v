@@ -19,7 +19,7 @@ module vc_fifo #(
   reg  [DEPTH-1:0]       occupancy;   // thermometer, bit k set when more than k entries
   wire [DEPTH-1:0]       last_read;
   wire [DEPTH*134-1:0]   storage;
-  reg  [6:0]             head_fields;
+  reg  [6:0]             head_fields;      // {tail, dest_y, dest_x}
   reg  [133:0]           traversal_flit;
   integer                k;
 
@@ -54,7 +54,6 @@ module vc_fifo #(
     end
   end
 
-  // Pop is a late switch allocator grant, so it only steers the final mux.
   always @(posedge clk) begin
     if (!rst_n) begin
       read_ptr <= {{(DEPTH-1){1'b0}}, 1'b1};
