@@ -1,4 +1,4 @@
-.PHONY: floorplan-row pdn-row place-row ir-row ir-tile power-sources
+.PHONY: floorplan-row pdn-row scan-row place-row ir-row ir-tile power-sources
 
 # ROW LAYOUT THROUGH PLACEMENT
 # One session a stage, each from the checkpoint of the one before, rerun when the
@@ -18,13 +18,16 @@ endef
 
 $(eval $(call row_stage,floorplan,synth.v,floorplan.odb))
 $(eval $(call row_stage,pdn,floorplan.odb,pdn.odb))
-$(eval $(call row_stage,place,pdn.odb,placed.odb))
+$(eval $(call row_stage,scan,pdn.odb,scan.odb))
+$(eval $(call row_stage,stitch,scan.odb,stitched.odb))
+$(eval $(call row_stage,place,stitched.odb,placed.odb))
 
 $(ROW)/pdn.def: $(ROW)/pdn.odb
 $(ROW)/placed.def: $(ROW)/placed.odb
 
 floorplan-row: $(ROW)/floorplan.odb
 pdn-row: $(ROW)/pdn.odb
+scan-row: $(ROW)/stitched.odb
 place-row: $(ROW)/placed.def
 
 # EARLY IR DROP

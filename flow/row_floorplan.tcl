@@ -7,14 +7,25 @@ stage_hook row_floorplan
 set block [ord::get_db_block]
 
 # ROW GEOMETRY
+# Every tile origin must fall on the site grid (0.054 um) and the M5 track grid
+# (0.048 um), so the pitch, the tile width and the end regions are whole multiples
+# of 0.432 um. The pitch is the largest such multiple that keeps channels within
+# 12 um: 462 x 0.432 = 199.584 um. The bumps keep their 50 um pitch, so each tile
+# lies 0.416 um further west of its bump columns than the one before (2.912 um at
+# slot 7), which the M6 and M7 straps absorb.
 set tile_master [[ord::get_db] findMaster noc_tile]
 set tile_width [microns [$tile_master getWidth]]
 set tile_height [microns [$tile_master getHeight]]
-set tile_pitch 200.0
+set grid 0.432
+set channel_limit 12.0
+set tile_pitch [expr {floor(($tile_width + $channel_limit) / $grid + 1e-6) * $grid}]
 set channel_width [expr {$tile_pitch - $tile_width}]
-set west_width 40.0
-set east_width 20.0
+set west_width [expr {ceil(40.0 / $grid) * $grid}]
+set east_width [expr {round(20.0 / $grid) * $grid}]
 set slots 8
+if {abs($tile_width / $grid - round($tile_width / $grid)) > 1e-6} {
+  error "tile width [format %.3f $tile_width] um is not a multiple of $grid um"
+}
 
 # The margin above and below the tiles carries only the straight M5 wires from the
 # tile pins to the row pins. 57 tracks of M4 (2.736 um) keep the tile on the M4 grid.
@@ -23,9 +34,9 @@ set core_inset 1.08
 
 set die_width [expr {$west_width + $slots * $tile_width + ($slots - 1) * $channel_width + $east_width}]
 set die_height [expr {$tile_height + 2 * $margin}]
-puts [format "tile %.3f x %.3f um, pitch %.1f um, channel %.3f um" $tile_width $tile_height $tile_pitch $channel_width]
+puts [format "tile %.3f x %.3f um, pitch %.3f um, channel %.3f um" $tile_width $tile_height $tile_pitch $channel_width]
 puts [format "row %.3f x %.3f um, aspect %.1f:1 (target 24:1)" $die_width $die_height [expr {$die_width / $die_height}]]
-if {$channel_width > 12.0} {
+if {$channel_width > $channel_limit} {
   error "channel of [format %.3f $channel_width] um is wider than 12 um"
 }
 
@@ -129,18 +140,22 @@ set_io_pin_constraint -pin_names $west_pins -region left:*
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
 
 # LINK AND CONFIGURATION FENCES
-# Beside each tile edge a 3.5 um strip holds the link registers of that port (and,
-# on the west edge, the tile's last cfg_pipe stage). Intermediate cfg_pipe stages go
-# into the top of the middle lane of a channel, or of a lane of 8 um or more in the
-# west end region. Repair buffers join the fence of their driver, so a cfg strip is
-# sized to be 30% full of flops. The legalizer keeps other cells out of the strips,
-# which leaves the rest of each middle lane, the bands above and below the tiles and
-# the rest of the end regions free for scan and clock buffers.
+# Beside each tile edge a 3.5 um strip holds the link registers of that port. Two
+# short boxes are cut out of it at the pins that leave no time for wire: the X credit
+# inputs, whose second credit stage must sit at them, and on the west edge the reset
+# and cfg_ pins, whose last cfg_pipe stage must sit at them. Intermediate cfg_pipe
+# stages go into the top of the middle lane of a channel, or of a lane of 8 um or
+# more in the west end region. Every cfg box is sized to be 30% full of flops, to
+# leave room for the repair cells that join it. The legalizer keeps other cells out
+# of the fences, which leaves the rest of each middle lane, the bands above and below
+# the tiles and the rest of the end regions free for scan and clock buffers.
 set strip_width 3.5
 set cfg_width_west 8.0
 set cfg_density 0.3
+set box_margin 1.08             ;# 4 rows beyond the pins at each end
 set bottom [lindex $tile_boxes 0 1]
 set top [lindex $tile_boxes 0 3]
+set row_height [microns [[[lindex [$block getRows] 0] getBBox] getDY]]
 set members {}
 
 proc collect {strip patterns} {
@@ -174,9 +189,10 @@ foreach link $links {
     set from_strip tile${from}_$from_port
     set to_strip tile${to}_$to_port
     set name u_link_${from}to${to}
-    set sent [collect $from_strip [list *${name}?flit_stage1* *${name}?valid_stage1* *${name}?credit_stage2*]]
+    set sent [collect $from_strip [list *${name}?flit_stage1* *${name}?valid_stage1*]]
+    incr sent [collect ${from_strip}_credit [list *${name}?credit_stage2*]]
     set received [collect $to_strip [list *${name}?flit_stage2* *${name}?valid_stage2* *${name}?credit_stage1*]]
-    puts [format "%-12s %3d flops in %-10s %3d in %s" $name $sent $from_strip $received $to_strip]
+    puts [format "%-12s %3d flops beside %-10s %3d beside %s" $name $sent $from_strip $received $to_strip]
     if {$sent != 140 || $received != 140} {
       error "$name: expected 140 registers on each side"
     }
@@ -185,27 +201,27 @@ foreach link $links {
 }
 puts "link flops fenced: $link_flops"
 
-# cfg_pipe stages 1 to 3 of each slot, by the strip cfg_j (west of slot j) they sit in.
-# The stages follow the distance to the tile, with no hop over two tiles and at most
-# three stages in a channel. Stage 4 sits beside its own tile.
-set cfg_strips {
-  0 {0 0 0}
-  1 {0 0 0}
-  2 {0 0 0}
-  3 {0 0 1}
-  4 {0 1 3}
-  5 {1 2 4}
-  6 {2 3 5}
-  7 {2 4 6}
-}
+# cfg_pipe stages 1 to 3 of each slot are spread evenly between the crossing in the
+# west end region and the slot's west edge: stage k goes to the cfg box (cfg_j, in
+# the lane west of slot j) nearest to k quarters of that distance. Stage 4 sits
+# beside its own tile's cfg_ pins.
+set cfg_start [expr {[lindex $tile_boxes 0 0] / 2}]
 set cfg_pattern {*u_cfg_pipe_%d?stage%d*}
-dict for {slot strips} $cfg_strips {
-  foreach strip $strips stage {1 2 3} {
+for {set slot 0} {$slot < $slots} {incr slot} {
+  set reach [expr {[lindex $tile_boxes $slot 0] - $cfg_start}]
+  foreach stage {1 2 3} {
+    set target [expr {$cfg_start + $stage * $reach / 4.0}]
+    set strip 0
+    for {set lane 0} {$lane <= $slot} {incr lane} {
+      if {abs([lindex $tile_boxes $lane 0] - $target) < abs([lindex $tile_boxes $strip 0] - $target)} {
+        set strip $lane
+      }
+    }
     set count [collect cfg_$strip [list [format $cfg_pattern $slot $stage]]]
     puts "u_cfg_pipe_$slot stage $stage: $count flops in cfg_$strip"
   }
-  set count [collect tile${slot}_west [list [format $cfg_pattern $slot 4]]]
-  puts "u_cfg_pipe_$slot stage 4: $count flops in tile${slot}_west"
+  set count [collect tile${slot}_west_cfg [list [format $cfg_pattern $slot 4]]]
+  puts "u_cfg_pipe_$slot stage 4: $count flops beside the cfg_ pins of tile $slot"
 }
 
 # The kit's flops have only QN, so synthesis puts an inverter on one side of most
@@ -256,45 +272,105 @@ foreach {pin side most} {QN load 1 D driver 3} {
 }
 puts "inverters and gates fenced with their registers: $attached"
 
-proc make_region {name x0 y0 x1 y1} {
+proc cell_area {name} {
+  set area 0.0
+  if {[dict exists $::members $name]} {
+    foreach inst [dict get $::members $name] {
+      set area [expr {$area + [microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]}]
+    }
+  }
+  return $area
+}
+
+# $boxes is a list of {x0 y0 x1 y1} in um.
+proc make_region {name boxes} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set region [odb::dbRegion_create [ord::get_db_block] $name]
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-  set area 0.0
-  foreach inst [dict get $::members $name] {
-    $region addInst $inst
-    set area [expr {$area + [microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]}]
+  set box_area 0.0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    set box_area [expr {$box_area + ($x1 - $x0) * ($y1 - $y0)}]
   }
-  puts [format "region %-10s x %8.3f .. %8.3f  y %6.3f .. %6.3f  %4d cells  %3.0f%% full" $name $x0 $x1 $y0 $y1 \
-    [llength [dict get $::members $name]] [expr {100 * $area / (($x1 - $x0) * ($y1 - $y0))}]]
+  set cells [expr {[dict exists $::members $name] ? [dict get $::members $name] : {}}]
+  foreach inst $cells {
+    $region addInst $inst
+  }
+  lassign [lindex $boxes 0] x0 y0 x1 y1
+  puts [format "region %-17s x %8.3f .. %8.3f  y %6.3f .. %6.3f  %d boxes  %4d cells  %3.0f%% full" $name $x0 $x1 \
+    $y0 [lindex $boxes end 3] [llength $boxes] [llength $cells] [expr {100 * [cell_area $name] / $box_area}]]
   return $region
 }
 
-proc cfg_height {name width} {
-  set area 0.0
-  foreach inst [dict get $::members $name] {
-    set area [expr {$area + [microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]}]
+# Rows spanned by a tile's pins that match any of the patterns, with a margin, in um.
+proc pin_rows {slot patterns} {
+  set low {}
+  set high {}
+  foreach iterm [[lindex [tiles] $slot] getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern $pin]} {
+        set matched 1
+      }
+    }
+    if {!$matched} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set low [expr {$low eq {} ? [$box yMin] : min($low, [$box yMin])}]
+    set high [expr {$high eq {} ? [$box yMax] : max($high, [$box yMax])}]
   }
-  return [expr {$area / $::cfg_density / $width}]
+  set low [expr {floor(([microns $low] - $::box_margin) / $::row_height) * $::row_height}]
+  set high [expr {ceil(([microns $high] + $::box_margin) / $::row_height) * $::row_height}]
+  list [expr {max($low, $::bottom)}] [expr {min($high, $::top)}]
+}
+
+# A strip from x0 to x1, with the boxes of the named fences cut out of its height.
+proc strip_with_cuts {strip x0 x1 cuts} {
+  set boxes {}
+  set from $::bottom
+  foreach cut [lsort -real -index 1 $cuts] {
+    lassign $cut name low high
+    make_region ${strip}_$name [list [list $x0 $low $x1 $high]]
+    if {$low > $from} {
+      lappend boxes [list $x0 $from $x1 $low]
+    }
+    set from $high
+  }
+  if {$from < $::top} {
+    lappend boxes [list $x0 $from $x1 $::top]
+  }
+  make_region $strip $boxes
 }
 
 for {set slot 0} {$slot <= $slots} {incr slot} {
   set left [expr {$slot == 0 ? $core_inset : [lindex $tile_boxes [expr {$slot - 1}] 2] + $row_halo}]
   set right [expr {$slot == $slots ? $die_width - $core_inset : [lindex $tile_boxes $slot 0] - $row_halo}]
   if {$slot > 0} {
-    make_region tile[expr {$slot - 1}]_east $left $bottom [expr {$left + $strip_width}] $top
+    set east_tile [expr {$slot - 1}]
+    set cuts {}
+    if {[dict exists $members tile${east_tile}_east_credit]} {
+      lappend cuts [list credit {*}[pin_rows $east_tile {east_in_credit*}]]
+    }
+    strip_with_cuts tile${east_tile}_east $left [expr {$left + $strip_width}] $cuts
     set left [expr {$left + $strip_width}]
   }
   if {$slot < $slots} {
-    make_region tile${slot}_west [expr {$right - $strip_width}] $bottom $right $top
+    set cuts [list [list cfg {*}[pin_rows $slot {noc_rst_n cfg_*}]]]
+    if {[dict exists $members tile${slot}_west_credit]} {
+      lappend cuts [list credit {*}[pin_rows $slot {west_in_credit*}]]
+    }
+    strip_with_cuts tile${slot}_west [expr {$right - $strip_width}] $right $cuts
     set right [expr {$right - $strip_width}]
     if {[dict exists $members cfg_$slot]} {
       if {$slot == 0} {
-        set width [expr {max($cfg_width_west, [cfg_height cfg_0 1.0] / ($top - $bottom))}]
+        set width [expr {max($cfg_width_west, [cell_area cfg_0] / $cfg_density / ($top - $bottom))}]
         set left [expr {$right - $width}]
       }
-      make_region cfg_$slot $left [expr {max($bottom, $top - [cfg_height cfg_$slot [expr {$right - $left}]])}] $right $top
+      set height [expr {[cell_area cfg_$slot] / $cfg_density / ($right - $left)}]
+      make_region cfg_$slot [list [list $left [expr {max($bottom, $top - $height)}] $right $top]]
     }
   }
 }

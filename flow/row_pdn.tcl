@@ -60,7 +60,8 @@ define_pdn_grid -name row -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid row -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid row -layer M2 -width 0.018 -followpins
 
-# A period of 4 um divides the tile pitch, so every channel gets the same three pairs.
+# At a 4 um period the pairs shift 0.416 um per channel against the 199.584 um tile
+# pitch, and every channel still holds three pairs.
 set m5_offset [expr {fmod($tile_x + $tile_width + 2.0 - $core_x, 4.0)}]
 add_pdn_stripe -grid row -layer M5 -width 0.12 -spacing 0.072 -pitch 4.0 -offset $m5_offset
 

@@ -3,7 +3,11 @@ set flow_threads 4
 set tile_top noc_tile
 
 # FLOORPLAN
-set tile_width 188.0            ;# 200 um pitch less a 12 um channel
+# The tile width and the row's tile pitch are multiples of 0.432 um, the least
+# common multiple of the site width (0.054) and the M5 pitch (0.048), so that every
+# tile sits on both grids. 435 x 0.432 leaves channels of 11.664 um at a pitch of
+# 462 x 0.432 = 199.584 um (flow/row_floorplan.tcl).
+set tile_width 187.920          ;# 435 x 0.432
 set tile_utilization 0.62       ;# final routed cell area over the core
 set tile_growth 0.10            ;# clock tree and repair on top of the scan netlist
 set scan_swap_area 0.0729       ;# SDFHx1 over DFFHQNx1, per flop

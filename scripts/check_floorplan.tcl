@@ -214,16 +214,19 @@ if {$level eq "tile"} {
   check chain_cover [expr {[dict size $on_chain] == $flops && $plain == 0 && $no_enable == 0}] \
     "[dict size $on_chain] of $flops scan flops on chains, $plain flops without scan, $no_enable without SE"
 } else {
-  # ROW CHANNELS
-  # Every tile of the placed row is in R0, and no channel is wider than the
-  # 200 um pitch leaves beside a 188 um tile.
   if {![file exists $row_def]} {
-    check row_channels 0 "no placed row at $row_def"
+    check row_def 0 "no placed row at $row_def"
   } else {
     read_lef build/noc_tile/noc_tile.lef
     read_def $row_def
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set core [$block getCoreArea]
+
+    # TILES AND CHANNELS
+    # Eight tiles in R0, channels of at most 12 um, and every tile origin on the
+    # M5 tracks (0.048 um) and on the sites of the row (0.054 um).
     set tiles {}
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] getName] eq $tile_top} {
@@ -232,22 +235,223 @@ if {$level eq "tile"} {
       }
     }
     set tiles [lsort -integer -index 0 $tiles]
-    set widest 0.0
+    set channels {}
     set turned {}
+    set off_grid {}
     set previous {}
     foreach tile $tiles {
       lassign $tile left right orient name
       if {$orient ne "R0"} {
         lappend turned $name
       }
+      if {$left % 48 != 0 || ($left - [$core xMin]) % 54 != 0} {
+        lappend off_grid $name
+      }
       if {$previous ne {}} {
-        set widest [expr {max($widest, [um [expr {$left - $previous}]])}]
+        lappend channels [format %.3f [um [expr {$left - $previous}]]]
       }
       set previous $right
     }
     check row_tiles [expr {[llength $tiles] == 8 && ![llength $turned]}] "[llength $tiles] tiles, not in R0: $turned"
-    check row_channels [expr {$widest <= 200.0 - $tile_width + 0.001}] \
-      [format "widest channel %.3f um, limit %.3f um" $widest [expr {200.0 - $tile_width}]]
+    check row_channels [expr {[llength $channels] == 7 && [tcl::mathfunc::max {*}$channels] <= 12.0}] \
+      "channels $channels um, limit 12 um"
+    check row_grid [expr {![llength $off_grid]}] "tiles off the site or M5 grid: $off_grid"
+    puts [format "INFO row outline %.3f x %.3f um, %.1f:1" [um [$die dx]] [um [$die dy]] [expr {double([$die dx]) / [$die dy]}]]
+
+    # PIN SIDES AND LAYERS
+    # Y+ and local ports stand on the north edge straight above the tile pin they
+    # serve, Y- ports on the south edge straight below, both on M5. Every other
+    # port is on the west edge, on M4.
+    set wrong_side {}
+    set wrong_layer {}
+    set not_facing {}
+    set ports 0
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      incr ports
+      set name [$bterm getName]
+      set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+      set layer [[$box getTechLayer] getName]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {[regexp {^(yp|lcl)_} $name]} {
+        set edge north
+        set on_edge [expr {[$box yMax] == [$die yMax]}]
+        set want M5
+      } elseif {[regexp {^ym_} $name]} {
+        set edge south
+        set on_edge [expr {[$box yMin] == [$die yMin]}]
+        set want M5
+      } else {
+        set edge west
+        set on_edge [expr {[$box xMin] == [$die xMin]}]
+        set want M4
+      }
+      if {!$on_edge} {
+        lappend wrong_side $name
+      }
+      if {$layer ne $want} {
+        lappend wrong_layer $name
+      }
+      if {$edge ne "west"} {
+        set facing 0
+        foreach iterm [[$bterm getNet] getITerms] {
+          if {[[[$iterm getInst] getMaster] getName] eq $tile_top} {
+            set pin_box [$iterm getBBox]
+            if {[$pin_box xCenter] == $x} {
+              set facing 1
+            }
+          }
+        }
+        if {!$facing} {
+          lappend not_facing $name
+        }
+      }
+    }
+    check row_pin_sides [expr {![llength $wrong_side]}] "$ports ports, off their edge: [lrange $wrong_side 0 4]"
+    check row_pin_layers [expr {![llength $wrong_layer]}] "not on their layer: [lrange $wrong_layer 0 4]"
+    check row_pin_facing [expr {![llength $not_facing]}] "north and south ports not in line with a tile pin: [lrange $not_facing 0 4]"
+
+    # SCAN CHAINS
+    # Chains 0 to 9 pass the tiles' chains of the same number in slot order 0, 2,
+    # 4, 6, 7, 5, 3, 1. Chains 10 to 14 hold the row's noc_clk flops and chain 15
+    # its hclk flops. A synchronizer's first stage must be followed by its own
+    # second stage, so that it drives nothing else.
+    proc follow {net} {
+      set nets [list $net]
+      set found {}
+      for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+          set inst [$iterm getInst]
+          set pin [[$iterm getMTerm] getName]
+          if {$pin eq "SI" || [string match scan_in* $pin]} {
+            lappend found $iterm
+          } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+              }
+            }
+          }
+        }
+      }
+      list $found $nets
+    }
+
+    set slot_order {0 2 4 6 7 5 3 1}
+    set on_chain {}
+    set lengths {}
+    set broken {}
+    set mixed {}
+    set sync_faults {}
+    for {set chain 0} {$chain < 16} {incr chain} {
+      set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+      set slots {}
+      set length 0
+      set clocks {}
+      set last {}
+      while {1} {
+        set reached [expr {$net eq "NULL" ? {{} {}} : [follow $net]}]
+        set next [lindex $reached 0]
+        if {[llength $next] == 0} {
+          break
+        }
+        if {[llength $next] > 1} {
+          lappend broken $chain
+          break
+        }
+        set iterm [lindex $next 0]
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq $tile_top} {
+          regexp {u_tile_(\d+)} [$inst getName] -> slot
+          lappend slots $slot
+          set net [[$inst findITerm "scan_out\[$chain\]"] getNet]
+          continue
+        }
+        if {[dict exists $on_chain [$inst getName]]} {
+          lappend broken $chain
+          break
+        }
+        dict set on_chain [$inst getName] $chain
+        lappend clocks [lindex [lmap bterm [[[$inst findITerm CLK] getNet] getBTerms] {$bterm getName}] 0]
+        if {[regexp {u_sync\w*\.stage1} [$inst getName]]} {
+          set loads [lmap load [[[$inst findITerm QN] getNet] getITerms] {
+            expr {[$load isInputSignal] ? [[$load getInst] getName] : [continue]}
+          }]
+          set second [string map {.stage1 .stage2} [$inst getName]]
+          if {[lsort -unique $loads] ne [list $second]} {
+            lappend sync_faults [$inst getName]
+          }
+        }
+        set last [$inst getName]
+        incr length
+        set net [[$inst findITerm QN] getNet]
+      }
+      set end [[$block findBTerm "scan_out\[$chain\]"] getNet]
+      if {$end eq "NULL" || $end ni [lindex $reached 1]} {
+        lappend broken $chain
+      }
+      if {$chain < 10} {
+        if {$slots ne $slot_order || $length != 0} {
+          lappend broken $chain
+        }
+      } else {
+        set want [expr {$chain < 15 ? "noc_clk" : "hclk"}]
+        if {[lsort -unique $clocks] ne [list $want]} {
+          lappend mixed $chain
+        }
+        if {[regexp {u_sync\w*\.stage1} $last]} {
+          lappend sync_faults $last
+        }
+        lappend lengths $length
+      }
+    }
+    set flops 0
+    set no_enable 0
+    foreach inst [$block getInsts] {
+      if {[string match SDFH* [[$inst getMaster] getName]]} {
+        incr flops
+        if {[[$inst findITerm SE] getNet] eq "NULL"} {
+          incr no_enable
+        }
+      }
+    }
+    set noc_lengths [lrange $lengths 0 4]
+    check row_chains [expr {![llength $broken]}] "16 chains, broken or out of slot order: [lsort -unique $broken]"
+    check row_chain_clocks [expr {![llength $mixed]}] "chains 10 to 14 on noc_clk and 15 on hclk, wrong: $mixed"
+    check row_chain_lengths [expr {[tcl::mathfunc::max {*}$noc_lengths] - [tcl::mathfunc::min {*}$noc_lengths] <= 1}] \
+      "lengths of chains 10 to 15: $lengths"
+    check row_chain_cover [expr {[dict size $on_chain] == $flops && $no_enable == 0}] \
+      "[dict size $on_chain] of $flops scan flops on chains, $no_enable without SE"
+    check row_chain_synchronizers [expr {![llength $sync_faults]}] "first stages driving more than their second stage or ending a chain: $sync_faults"
+
+    # SCAN ENABLE TREE
+    # The port drives one buffer, and every SE pin and tile scan_en pin hangs
+    # from buffers that drive at most a leaf group and the next trunk buffer.
+    set enable_net [[$block findBTerm scan_en] getNet]
+    set port_loads [llength [$enable_net getITerms]]
+    set reached 0
+    set widest 0
+    set nets [list $enable_net]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+      set loads 0
+      foreach iterm [[lindex $nets $index] getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        incr loads
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] in {SE scan_en}} {
+          incr reached
+        } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          lappend nets [[$inst findITerm Y] getNet]
+        }
+      }
+      set widest [expr {max($widest, $loads)}]
+    }
+    check row_scan_enable [expr {$port_loads == 1 && $reached == $flops + 8 && $widest <= $scan_fanout + 1}] \
+      "port loads $port_loads, $reached of [expr {$flops + 8}] enable pins reached, largest fanout $widest"
   }
 }
 

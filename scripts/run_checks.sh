@@ -25,8 +25,8 @@ run_check() {
   fi
 }
 
-run_check function_tile signoff run signoff/noc_tile.toml --only "$FUNCTION_CHECKS" --out build/signoff_function_noc_tile
-run_check function_row signoff run signoff/noc_row.toml --only "$FUNCTION_CHECKS" --out build/signoff_function_noc_row
+run_check function_tile signoff run signoff/noc_tile.toml -j 8 --only "$FUNCTION_CHECKS" --out build/signoff_function_noc_tile
+run_check function_row signoff run signoff/noc_row.toml -j 8 --only "$FUNCTION_CHECKS" --out build/signoff_function_noc_row
 run_check flow_tile make place-tile abstract-tile
 run_check flow_row make synth-row place-row
 run_check equivalence make equivalence
