@@ -68,3 +68,11 @@ Runs
      - 0 (adjusted: 769 edges over by 820 tracks)
      - 0
      - 8,351.2
+   * - noc_row placement with row scan, pitch 199.584 um (:doc:`noc_row_place_scan`)
+     - placement
+     - -1,144.1
+     - -41,142.5
+     - -3.3
+     - n/a
+     - not routed
+     - 22,812 cells of the row's own

@@ -14,7 +14,7 @@ crossing and reset distribution (`noc_row`). The plan and specification are in
 
 ![placed tile](doc/images/noc_tile_placed.png)
 
-The placed tile at depth 6 (188 x 65.3 um), with the M5 supply pins that are
+The placed tile at depth 6 (187.9 x 71.6 um), with the M5 supply pins that are
 densest over the crossbar at the centre.
 
 ## Status
@@ -22,27 +22,27 @@ densest over the crossbar at the centre.
 The design is at the trial-netlist stage: both levels synthesize at full size
 and place on their designed floorplans, both benches pass on the RTL, and
 early sign-off passes at both levels. Nothing is routed yet, so nothing is
-signed off. Figures below come from commit FIGURE_COMMIT and the runs named in
+signed off. Figures below come from commit 6bee4d5 and the runs named in
 [runs/README.rst](runs/README.rst).
 
 | target | limit | measured | from |
 |---|---|---|---|
-| clock | 709 ps | tile placed WNS TILE_WNS ps at SS (ideal clock) | tile placement, runs/noc_tile_size.rst |
-| row placed setup | 0 ps | ROW_WNS | row placement, runs/ |
+| clock, tile | 709 ps | placed WNS -21.3 ps, TNS -257 ps at SS (ideal clock) | tile placement, runs/README.rst |
+| clock, row | 709 ps | placed WNS -1,144 ps at SS (ideal clock), reset fan-out of the link pipes | runs/noc_row_place_scan.rst |
 | hop latency | at most 8 cycles | 7 (X hop), row and tile benches | `test=latency` |
 | folded X link rate | at least 99% | 100% (slot 6 to 7 and wrap link slot 1 to 0) | row `test=link` |
 | saturation throughput | recorded | 20.8% per port at the row, 60.2% at the tile | `test=workload` |
-| cells per tile | about 41,000 | 32,792 synthesized, 35,885 placed | runs/noc_tile_size.rst |
-| row cells | about 345,000 | about 300,000 placed, before clock trees | runs/noc_tile_size.rst |
-| SLVT share | at most 35% | 10.5% (tile, placed) | tile placement |
-| outline | about 24:1 | ROW_OUTLINE | row floorplan |
-| channels | at most 12 um | CHANNEL um | row floorplan |
-| tile utilization | 62% of final area | 58.3% placed, before the tree | tile placement |
+| cells per tile | about 41,000 | 32,792 synthesized, 35,912 placed | runs/noc_tile_size.rst |
+| row cells | about 345,000 | 310,108 placed (8 x 35,912 + 22,812), before clock trees | runs/noc_row_place_scan.rst |
+| SLVT share | at most 35% | 10.4% tile, 18.0% row's own cells (placed) | placement runs |
+| outline | about 24:1 | 1,645.1 x 77.0 um, 21.4:1 | runs/noc_row_place_scan.rst |
+| channels | at most 12 um | 11.664 um | runs/noc_row_place_scan.rst |
+| tile utilization | 62% of final area | 58.1% placed, before the tree | tile placement |
 | static IR drop | 2.1% row, 0.3% tile | 0.66% row, 0.17% tile (early estimate at 1.5 W/mm2) | runs/row_floorplan_grid.rst |
-| mutants | 26 of 30, 14 of 20 | MUTANTS | `signoff --only mutants` |
+| mutants | 26 of 30, 14 of 20 | tile 24 and 18, row 23 and at least 14 | `signoff --only mutants` |
 
 What is open is listed in [signoff/pending](signoff/pending): the placed
-tile's setup miss, and the items of the next milestone (clock trees, routing,
+setup misses of the tile and the row, the surviving mutants at both levels, and the items of the next milestone (clock trees, routing,
 GDS, whole sign-off runs, power and IR at 1.25 times the workload's power,
 scan shift and four-state simulations, flat timing, coverage).
 
