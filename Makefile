@@ -87,7 +87,7 @@ ROW_LAST := $(if $(wildcard flow/row.mk),$(ROW)/placed.def,$(ROW)/synth.v)
 
 equivalence: $(TILE)/placed.def $(ROW_LAST)
 	$(call equivalence,noc_tile,$(TILE)/placed.v,scan)
-	$(call equivalence,noc_row,$(basename $(ROW_LAST)).v)
+	$(call equivalence,noc_row,$(basename $(ROW_LAST)).v,scan)
 
 # EARLY SIGN-OFF
 early: $(TILE)/placed.def $(ROW_LAST)
