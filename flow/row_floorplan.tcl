@@ -101,7 +101,13 @@ foreach tile [tiles] {
       continue
     }
     set bterms [$net getBTerms]
-    if {[llength $bterms] != 1} {
+    set tile_loads 0
+    foreach load [$net getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        incr tile_loads
+      }
+    }
+    if {[llength $bterms] != 1 || $tile_loads > 1} {
       continue
     }
     set pin_box [$iterm getBBox]

@@ -154,7 +154,7 @@ if {$level eq "tile"} {
         set pin [[$iterm getMTerm] getName]
         if {$pin eq "SI"} {
           lappend scan_inputs $inst
-        } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend nets [$output getNet]
@@ -317,7 +317,8 @@ if {$level eq "tile"} {
     # Chains 0 to 9 pass the tiles' chains of the same number in slot order 0, 2,
     # 4, 6, 7, 5, 3, 1. Chains 10 to 14 hold the row's noc_clk flops and chain 15
     # its hclk flops. A synchronizer's first stage must be followed by its own
-    # second stage, so that it drives nothing else.
+    # second stage, so that it drives nothing else through its buffers and
+    # inverters.
     proc follow {net} {
       set nets [list $net]
       set found {}
@@ -327,7 +328,7 @@ if {$level eq "tile"} {
           set pin [[$iterm getMTerm] getName]
           if {$pin eq "SI" || [string match scan_in* $pin]} {
             lappend found $iterm
-          } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
             foreach output [$inst getITerms] {
               if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                 lappend nets [$output getNet]
@@ -376,9 +377,21 @@ if {$level eq "tile"} {
         dict set on_chain [$inst getName] $chain
         lappend clocks [lindex [lmap bterm [[[$inst findITerm CLK] getNet] getBTerms] {$bterm getName}] 0]
         if {[regexp {u_sync\w*\.stage1} [$inst getName]]} {
-          set loads [lmap load [[[$inst findITerm QN] getNet] getITerms] {
-            expr {[$load isInputSignal] ? [[$load getInst] getName] : [continue]}
-          }]
+          set loads {}
+          set nets [list [[$inst findITerm QN] getNet]]
+          for {set index 0} {$index < [llength $nets]} {incr index} {
+            foreach load [[lindex $nets $index] getITerms] {
+              set cell [$load getInst]
+              if {![$load isInputSignal]} {
+                continue
+              }
+              if {[regexp {^(BUF|INV|HB|CKINV)} [[$cell getMaster] getName]]} {
+                lappend nets [[$cell findITerm Y] getNet]
+              } else {
+                lappend loads [$cell getName]
+              }
+            }
+          }
           set second [string map {.stage1 .stage2} [$inst getName]]
           if {[lsort -unique $loads] ne [list $second]} {
             lappend sync_faults [$inst getName]
@@ -444,7 +457,7 @@ if {$level eq "tile"} {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] in {SE scan_en}} {
           incr reached
-        } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        } elseif {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
           lappend nets [[$inst findITerm Y] getNet]
         }
       }
