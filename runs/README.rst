@@ -76,3 +76,11 @@ Runs
      - n/a
      - not routed
      - 22,812 cells of the row's own
+   * - noc_row placement, noc_clk pin on the west edge, commit c233f37 (:doc:`noc_row_place_scan`)
+     - placement
+     - -833.7
+     - -43,624.5
+     - -3.3
+     - n/a
+     - not routed
+     - 22,807 cells of the row's own

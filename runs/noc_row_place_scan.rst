@@ -55,3 +55,8 @@ Diagnosis:
 
 The stage passes because signoff/pending lists the row's setup miss. Not run:
 clock tree, routing and the row's sign-off beyond --early.
+
+A rerun from commit c233f37 placed the ``noc_clk`` pin on the west edge (the
+floorplan had put it under the last tile's clock pin, because the net has one
+row port). The row then read WNS -833.7 ps and TNS -43,624.5 ps in func, with
+22,807 cells of its own; the causes above are unchanged.

@@ -22,18 +22,18 @@ densest over the crossbar at the centre.
 The design is at the trial-netlist stage: both levels synthesize at full size
 and place on their designed floorplans, both benches pass on the RTL, and
 early sign-off passes at both levels. Nothing is routed yet, so nothing is
-signed off. Figures below come from commit 6bee4d5 and the runs named in
+signed off. Figures below come from commit c233f37 and the runs named in
 [runs/README.rst](runs/README.rst).
 
 | target | limit | measured | from |
 |---|---|---|---|
 | clock, tile | 709 ps | placed WNS -21.3 ps, TNS -257 ps at SS (ideal clock) | tile placement, runs/README.rst |
-| clock, row | 709 ps | placed WNS -1,144 ps at SS (ideal clock), reset fan-out of the link pipes | runs/noc_row_place_scan.rst |
+| clock, row | 709 ps | placed WNS -834 ps, TNS -43,625 ps at SS (ideal clock): link-pipe reset fan-out, scan hops over tiles | runs/noc_row_place_scan.rst |
 | hop latency | at most 8 cycles | 7 (X hop), row and tile benches | `test=latency` |
 | folded X link rate | at least 99% | 100% (slot 6 to 7 and wrap link slot 1 to 0) | row `test=link` |
 | saturation throughput | recorded | 20.8% per port at the row, 60.2% at the tile | `test=workload` |
 | cells per tile | about 41,000 | 32,792 synthesized, 35,912 placed | runs/noc_tile_size.rst |
-| row cells | about 345,000 | 310,108 placed (8 x 35,912 + 22,812), before clock trees | runs/noc_row_place_scan.rst |
+| row cells | about 345,000 | 310,103 placed (8 x 35,912 + 22,807), before clock trees | runs/noc_row_place_scan.rst |
 | SLVT share | at most 35% | 10.4% tile, 18.0% row's own cells (placed) | placement runs |
 | outline | about 24:1 | 1,645.1 x 77.0 um, 21.4:1 | runs/noc_row_place_scan.rst |
 | channels | at most 12 um | 11.664 um | runs/noc_row_place_scan.rst |
