@@ -173,3 +173,25 @@ belong to the next milestone.
      - Row ``test=link`` from slot 6 to slot 7 and from slot 1 to slot 0. Tile
        ``test=vc_rule`` at the wrap positions. Murphi message model with the
        freedom on the wrap link.
+   * - R15
+     - After the tile's clock tree, a Y input arriving 410 ps into the cycle
+       reaches the enables of the input FIFO entry clock gates, which are
+       clocked about 118 ps ahead of the registers and need 74 ps of setup.
+       The VC and valid decode is left about 130 ps and misses by 48.6 ps at
+       SS. The X credit bypass is the tile's worst placed path (-21.3 ps), and
+       at the row the link register beside the tile cannot deliver the X
+       credit 107 ps after the clock that the tile's view asks for (-59 ps).
+     - serious
+     - The Y flit and valid are registered at the port, so the FIFO write and
+       its gate enables start from a flop, and X credits are registered like
+       Y and local credits. The Y loop grows to 6 cycles and is covered by one
+       VC of depth 6. On a folded X link the sender tile's credit register
+       takes the place of the second reverse link register, so the X loop
+       stays at 7 cycles and R2 holds. A hop from a Y input takes 8 cycles,
+       the limit, and from X and local inputs still 7.
+     - Murphi pipeline model with the registered credit (a 7-cycle X loop,
+       loops of 6 and 8 refuted, and a 6-cycle Y loop). Tile
+       ``test=latency`` (8 cycles from a Y input) and ``test=link``. Row
+       ``test=link`` (``xlink_rate_pct`` 100) and ``test=latency``
+       (``hop_latency_cycles`` 8). The routed tile's whole sign-off run,
+       setup +27.1 ps and hold +6.5 ps at every corner.

@@ -190,31 +190,43 @@ Port timing
    * - west_, east_
      - combinational from the tile's switch traversal register; captured by
        the first link register outside the tile
-     - used in the cycle it arrives
+     - registered, then used
      - written into the VC buffer at the end of the cycle it arrives
      - from a register
    * - yp_, ym_
      - from a register
      - registered, then used
-     - as for X
+     - registered at the port, then written into the VC buffer at the end of
+       the next cycle
      - from a register
 
-An uncontended head flit that arrives at a tile's X or Y input in cycle 1 is
-sent on its output in cycle 5 (X), appears at the registered output in cycle 6
-(Y), or appears on ``lcl_out`` in cycle 7 (the ejection buffer adds one
-register). Over a folded X link it passes two link registers and is
-written into the next router's input buffer at the end of cycle 7. The hop
-latency, from a tile's input port to the next router's input register, is
-therefore 7 cycles on the X ring and 6 cycles on a Y link. A body flit takes 2
-cycles less than its head when it does not wait.
+A credit that arrives in cycle 1 can be spent by switch allocation in cycle 2
+on every link port.
+
+An uncontended head flit that arrives at a tile's X input in cycle 1 is sent on
+an X output in cycle 5, appears at a registered Y output in cycle 6, or appears
+on ``lcl_out`` in cycle 7 (the ejection buffer adds one register). A head flit
+that arrives at a Y input takes one cycle more to each output, because of the
+port register. A body flit takes 2 cycles less than its head when it does not
+wait.
+
+The hop latency is counted from the cycle in which a flit arrives at a tile's
+input port to the end of the cycle in which the next router writes it into its
+VC buffer. Over a folded X link the flit passes two link registers, and over a
+Y link it passes the next row's port register. A hop therefore takes 7 cycles
+from an X input and 8 cycles from a Y input, whichever way it leaves. A flit
+from the compute tile reaches the crossbar's local input through the injection
+queue. That input's buffer is written like an X input's, so from there a hop
+also takes 7 cycles.
 
 The credit loop of a folded X link is 7 cycles, so the two data VCs of depth
 ``DATA_VC_DEPTH`` sustain min(1, 2 x ``DATA_VC_DEPTH`` / 7) flits per cycle on
 one link and one VC sustains min(1, ``DATA_VC_DEPTH`` / 7). These rates hold
 for long packets. A VC that has sent a tail takes its next head through route
 compute and VC allocation, two cycles in which that VC sends nothing, so short
-packets on one VC reach less. The loop of a Y link,
-with no pipeline register in this block, is 5 cycles.
+packets on one VC reach less. The loop of a Y link, with no pipeline register
+in this block, is 6 cycles, so one VC sustains
+min(1, ``DATA_VC_DEPTH`` / 6) on it.
 
 Local port
 ----------
@@ -638,6 +650,11 @@ is asserted.
      - the AHB registers, a pending commit and, once no handshake is in
        progress, the snapshot (configured clear)
      - the network and its shadows, which keep running on the last commit
+
+At power-up both resets must be asserted, each for its minimum length, and
+the two must overlap. The snapshot is cleared only by ``hresetn``, and the reload
+that follows ``noc_rst_n`` would otherwise take an unknown snapshot and could
+configure the network with unknown coordinates.
 
 ``noc_rst_n`` resets the whole network. A Y link cannot refuse a flit or
 resynchronize its credits, so the chip must assert ``noc_rst_n`` of every row

@@ -94,7 +94,8 @@ Router pipeline
    * - 1
      - BW
      - The flit at the input port is written into its VC FIFO. The FIFO entry
-       is the router's input register.
+       is the router's input register. A Y input is first captured by a port
+       register and written one cycle later.
    * - 2
      - RC
      - Head flits only. Dimension-order route and the VC class rule.
@@ -115,41 +116,70 @@ Router pipeline
 Body and tail flits skip RC and VA, so they take two cycles less than their
 head when they do not wait.
 
+The Y inputs arrive 410 ps into the cycle (the row's 390 ps budget plus 20 ps
+to the tile pin). After the clock tree the FIFO entry clock gates are clocked
+about 118 ps ahead of the registers and need 74 ps of setup, which left about
+130 ps for the VC and valid decode and missed by 48.6 ps at SS. The port
+register puts the FIFO write and the gate enables behind a flop. X inputs come
+from a link register 80 ps after the edge and local inputs from the injection
+queue, so both still write their FIFO directly.
+
 Hop latency
 ~~~~~~~~~~~
 
-An uncontended head flit enters a tile's input port in cycle 1.
+An uncontended head flit enters a tile's input port in cycle 1. A hop ends
+when the next router writes the flit into its input FIFO.
 
 .. list-table::
    :header-rows: 1
 
    * - cycle
-     - X hop
-     - Y hop
-   * - 1 to 4
-     - BW, RC, VA, SA
-     - BW, RC, VA, SA
+     - X input to X output
+     - X input to Y output
+     - Y input to Y output
+   * - 1
+     - BW
+     - BW
+     - port register
+   * - 2 to 4
+     - RC, VA, SA
+     - RC, VA, SA
+     - BW, RC, VA
    * - 5
      - ST, captured by the first link register in the channel beside the
        sender
      - ST, captured by the tile's Y output register
+     - SA
    * - 6
      - second link register, in the channel beside the receiver
-     - crosses to the next row, written into its input FIFO
+     - crosses to the next row, captured by its port register
+     - ST, captured by the tile's Y output register
    * - 7
      - written into the next router's input FIFO
+     - written into the next row's input FIFO
+     - crosses to the next row, captured by its port register
+   * - 8
      -
+     -
+     - written into the next row's input FIFO
 
-The hop latency is therefore 7 cycles on the X ring and 6 on a Y link, against
-the requirement of at most 8.
+The hop latency is therefore 7 cycles from an X input and from the local
+input unit, whose FIFO is written like an X input's, and 8 cycles from a Y
+input, against the requirement of at most 8. Dimension order never turns from
+Y to X.
 
 Credit loops
 ~~~~~~~~~~~~
 
 The loop is counted from the cycle in which the sender's SA spends a credit to
-the first cycle in which its SA can spend the returned credit again. Only X
-credits are used in the cycle they arrive, because they come from a link
-register beside the tile. Y and local credits are registered first.
+the first cycle in which its SA can spend the returned credit again. Every
+credit input is registered in its output unit before SA counts it. An X credit
+used in the cycle it arrived was the tile's worst placed path (-21.3 ps), and
+the row could not deliver it as early as that path needed. The sender tile's
+credit register therefore takes the place of the second reverse link register:
+the row keeps one credit register, beside the receiver, and the credit crosses
+the tile between the two in a full cycle. Each folded link still has two
+register stages each way, and the X loop stays at 7 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -165,24 +195,24 @@ register beside the tile. Y and local credits are registered first.
      - sender ST into the Y output register
    * - 2
      - second link register
-     - receiver BW
+     - receiver's port register
    * - 3
      - receiver BW
-     - receiver SA, credit registered at its end
+     - receiver BW
    * - 4
      - receiver SA, credit registered at its end
-     - credit registered at the sender's input
+     - receiver SA, credit registered at its end
    * - 5
-     - first reverse link register
-     - sender SA counts the credit
+     - reverse link register, beside the receiver
+     - credit registered at the sender's input
    * - 6
-     - second reverse link register
-     -
+     - credit registered at the sender's input
+     - sender SA counts the credit
    * - 7
-     - sender SA counts the credit in the cycle it arrives
+     - sender SA counts the credit
      -
 
-The loop is 7 cycles on a folded X link and 5 cycles on a Y link. The Y link
+The loop is 7 cycles on a folded X link and 6 cycles on a Y link. The Y link
 has no pipeline register in this block, and the bench models each Y neighbor
 with a tile's port timing.
 
@@ -193,12 +223,13 @@ A sender can have at most as many flits outstanding on a VC as the VC is deep,
 and each credit comes back after one loop.
 
 * Both data VCs of depth D on a folded X link sustain min(1, 2D/7) flits per
-  cycle. Depth 5 gives full rate, and depth 2 gives 4/7 (57%).
-* One VC sustains min(1, D/7) on an X link and min(1, D/5) on a Y link. One VC
-  of depth 5 therefore covers the Y loop.
+  cycle. Depth 4 and above give full rate, and depth 2 gives 4/7 (57%), as
+  the requirements state for the 7-cycle loop.
+* One VC sustains min(1, D/7) on an X link and min(1, D/6) on a Y link. One VC
+  of depth 6 therefore covers the Y loop.
 * A single stream whose X route crosses the wrap link is held to one VC on the
-  links before and after the wrap, so alone it gets min(1, D/7) there (71% at
-  depth 5). A link that also carries other traffic still runs at full rate.
+  links before and after the wrap, so alone it gets min(1, D/7) there (86% at
+  depth 6). A link that also carries other traffic still runs at full rate.
 * The local input of the crossbar carries the compute tile's data and the
   notifications that the tile returns. With packets of L flits, each packet
   delivered to the tile adds one notification, so at saturation the compute
@@ -349,7 +380,9 @@ Link registers
 One direction of a link carries 137 bits forward (flit and valid) and 3 credit
 bits back, 140 bits in all, and each bit passes two registers. The first
 register of each path is in the channel or end region beside its sender and the
-second beside its receiver.
+second beside its receiver. The valid and credit-valid registers take their
+reset from the ``cfg_pipe`` of the slot they stand beside, so no reset net
+crosses a tile.
 
 * Per link end: the first stage of the outgoing flits (137), the second stage of
   the returning credits (3), the second stage of the incoming flits (137) and the
@@ -532,7 +565,8 @@ Clocks, resets and configuration
   acknowledge handshake. The snapshot does not change while a request is live,
   whatever the resets do, so a commit is applied whole or not at all.
 * ``cfg_pipe`` carries the shadows and the synchronized ``noc_rst_n`` to every
-  tile through the same number of register stages. All tile and link registers
+  tile through the same number of register stages, and every link register is
+  reset from the ``cfg_pipe`` of its own slot. All tile and link registers
   therefore leave reset in the same cycle and take a new configuration in the
   same cycle.
 * No input unit routes and no local port is ready until ``configured`` is set,
@@ -608,8 +642,8 @@ SA is the tightest stage. At SS its logic and wire get::
     709 - 25 (uncertainty) - 35.5 (5% OCV) - 100 (flop clock-to-output and
     setup, estimate) = about 548 ps
 
-SA contains no FIFO read, which is in ST. Only the X credit bypass joins it
-from the tile edge, because Y and local credits are registered.
+SA contains no FIFO read, which is in ST. Every credit is registered, so no
+path from the tile edge enters SA.
 
 Row ports
 ~~~~~~~~~
@@ -666,11 +700,11 @@ The tile's own port budgets are derived from the row and are not locked.
      - registered
      - the last ``cfg_pipe`` stage sits beside the tile's west edge
 
-An X credit input therefore starts SA at about the time an internal flop
-output would, and costs it only the wire from the tile edge to the allocator.
-The X output path from the SA grant register through the FIFO read and the
-crossbar to the tile edge gets 709 - 25 - 35.5 - 100 - 80 = about 470 ps, where
-80 ps is the grant register's clock-to-output (estimate).
+An X credit input ends at the credit register of its output unit, and a Y
+flit input at its port register. The X output path from the SA grant register
+through the FIFO read and the crossbar to the tile edge gets
+709 - 25 - 35.5 - 100 - 80 = about 470 ps, where 80 ps is the grant register's
+clock-to-output (estimate).
 
 Other paths
 ~~~~~~~~~~~
@@ -696,23 +730,26 @@ Size parameter
      - one VC on a Y link
    * - 2
      - 4/7
-     - 2/5
+     - 2/6
    * - 3
      - 6/7
-     - 3/5
+     - 3/6
    * - 4
      - full
-     - 4/5
-   * - 5 and 6
+     - 4/6
+   * - 5
+     - full
+     - 5/6
+   * - 6
      - full
      - full
 
-Depth 5 is the smallest at which one VC covers the Y loop, so a Y link runs at
-full rate even when its traffic is on one VC. The first synthesis counted
-24,062 cells at depth 2, 31,876 at depth 5 and 32,944 at depth 6, about 2,600
-cells a step rather than 5,300. Depth 6 comes nearest 41,000 and stays far
-inside the sign-off capacity of about 110,000 cells in one level, so the tile
-is built at depth 6. The tile's 10 chains and its scan ports follow the flop
+Depth 6 is the smallest at which one VC covers the 6-cycle Y loop, so a Y link
+runs at full rate even when its traffic is on one VC. The first synthesis
+counted 24,062 cells at depth 2, 31,876 at depth 5 and 32,944 at depth 6,
+about 2,600 cells a step rather than 5,300. Depth 6 comes nearest 41,000 and
+stays far inside the sign-off capacity of about 110,000 cells in one level, so
+the tile is built at depth 6. The tile's 10 chains and its scan ports follow the flop
 count at that depth.
 
 Verification
@@ -767,7 +804,7 @@ simulation and power run on one tile netlist rather than eight.
    * - figure
      - target
    * - ``hop_latency_cycles``
-     - at most 8 (7 expected on the X ring)
+     - at most 8 (7 from X inputs, 8 from Y inputs)
    * - ``xlink_rate_pct``
      - at least 99, the lower of the two streams of the row's ``test=link``
    * - ``saturation_pct``

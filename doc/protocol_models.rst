@@ -148,10 +148,12 @@ the guard admits only legal choices. The state is:
      - sender grants of the last loop, kept in saturated runs only
 
 An X link has two forward and two reverse registers. The X output leaves the
-tile unregistered, and a credit is counted in the cycle it leaves the second
-reverse register, which is the X credit bypass. A Y link has one register each
-way, the tile's output register and its credit input register, and no bypass.
-The loop is therefore 7 cycles on X and 5 on Y.
+tile unregistered. The reverse registers are the row's link register beside
+the receiver and the sender tile's credit input register, and a credit is
+counted in the cycle it leaves the second. A Y link has two forward registers,
+the tile's output register and the next row's port register, and one reverse
+register, the sender's credit input register. The loop is therefore 7 cycles
+on X and 6 on Y.
 
 The sender's SA may grant a VC whose count is above zero or whose credit
 arrives in the same cycle. The receiver's SA may grant a VC that holds a flit
@@ -269,10 +271,10 @@ search is parallel.
      - pass, 5 per 7 cycles
      - 14
      - < 0.1
-   * - y_one_d5
-     - pipeline, Y, one data VC of depth 5, saturated
-     - pass, 5 per 5 cycles
-     - 6
+   * - y_one_d6
+     - pipeline, Y, one data VC of depth 6, saturated
+     - pass, 6 per 6 cycles
+     - 7
      - < 0.1
    * - x_loop_6
      - as x_one_d5, loop taken as 6
@@ -300,7 +302,7 @@ Findings
 * No credit, buffer or ownership error was found in either model. On an X link
   the loop is exactly 7 cycles. Two data VCs of depth 5 keep the link busy in
   every cycle, two of depth 2 carry 4 flits in 7 cycles, and one VC of depth D
-  carries D flits in 7 cycles. A Y link with one VC of depth 5 is busy in every
+  carries D flits in 7 cycles. A Y link with one VC of depth 6 is busy in every
   cycle.
 
 Counterexamples and their tests

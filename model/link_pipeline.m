@@ -3,8 +3,8 @@
 const
   DEPTH: 2;               -- DATA_VC_DEPTH
   NOTE_DEPTH: 2;
-  FORWARD: 2;             -- flit registers after ST, 2 on a folded X link, 1 (output register) on Y
-  BACKWARD: 2;            -- credit registers before SA, 2 on a folded X link, 1 (input register) on Y
+  FORWARD: 2;             -- flit registers after ST, 2 on a folded X link, 2 (output and port register) on Y
+  BACKWARD: 2;            -- credit registers before SA, 2 on a folded X link (link and tile credit register), 1 (credit register) on Y
   SATURATE: false;        -- every VC in use always bids and the receiver forwards at once
   DATA_VCS: 2;            -- data VCs in use when saturated
   NOTES: false;           -- notification VCs in use when saturated
@@ -49,7 +49,7 @@ begin
   return !isundefined(credit_link[BACKWARD]) & credit_link[BACKWARD] = v;
 end;
 
--- X credits are counted in the cycle they leave the last link register.
+-- A credit is counted in the cycle it leaves the sender's credit register.
 function eligible(v: vc_t): boolean;
 begin
   return bidding(v) & (credit[v] > 0 | arriving(v));

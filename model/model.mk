@@ -55,9 +55,9 @@ x_one_d5.source := link_pipeline
 x_one_d5.set := DEPTH=5 SATURATE=true DATA_VCS=1
 x_one_d5.expect := pass
 
-y_one_d5.source := link_pipeline
-y_one_d5.set := DEPTH=5 SATURATE=true DATA_VCS=1 FORWARD=1 BACKWARD=1
-y_one_d5.expect := pass
+y_one_d6.source := link_pipeline
+y_one_d6.set := DEPTH=6 SATURATE=true DATA_VCS=1 FORWARD=2 BACKWARD=1
+y_one_d6.expect := pass
 
 # A loop one cycle shorter or longer than the pipeline must be refuted.
 x_loop_6.source := link_pipeline
@@ -72,7 +72,7 @@ link_messages.deadlock := stuttering
 link_pipeline.deadlock := stuck
 
 MODEL_RUNS := ring_d1 notify_d1 ring_d2 notify_d2 strict_d1 turn_d1 noturn_d1 \
-  x_free_d2 x_free_d5 x_two_d5 x_two_d2 x_one_d5 y_one_d5 x_loop_6 x_loop_8
+  x_free_d2 x_free_d5 x_two_d5 x_two_d2 x_one_d5 y_one_d6 x_loop_6 x_loop_8
 
 # RULES
 
@@ -96,7 +96,7 @@ $(MODEL_OUT)/%.bin: $(MODEL_OUT)/%.c
 # A run that is stopped by the time limit fails, because the model must then be cut down.
 $(MODEL_OUT)/%.log: $(MODEL_OUT)/%.bin
 	@start=$$(date +%s.%N); \
-	timeout $(MODEL_LIMIT) $< > $@.run 2>&1; status=$$?; \
+	status=0; timeout $(MODEL_LIMIT) $< > $@.run 2>&1 || status=$$?; \
 	seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
 	states=$$(sed -n 's/^[[:space:]]*\([0-9]*\) states, .*/\1/p' $@.run | tail -n 1); \
 	if [ $$status -eq 124 ]; then echo "$*: stopped after $(MODEL_LIMIT) s"; exit 1; fi; \

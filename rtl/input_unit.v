@@ -1,7 +1,8 @@
 // Input port of the router with four VC buffers and their route and VC state.
 module input_unit #(
-  parameter PORT          = 0,
-  parameter DATA_VC_DEPTH = 5
+  parameter PORT           = 0,
+  parameter DATA_VC_DEPTH  = 5,
+  parameter INPUT_REGISTER = 0     // register the link input before the FIFO write
 ) (
   input  wire         clk,
   input  wire         rst_n,
@@ -33,6 +34,8 @@ module input_unit #(
   output wire [133:0] st_flit          // without the VC field
 );
 
+  wire [135:0] link_flit;
+  wire         link_valid;
   reg  [3:0]   st_select;        // VC granted in the previous cycle
   reg          credit_valid;
   reg  [1:0]   credit_vc;
@@ -41,8 +44,37 @@ module input_unit #(
   reg  [133:0] st_mux;
   integer      k;
 
+  // LINK INPUT
+  // A Y input arrives 410 ps into the cycle, too late for the FIFO entry
+  // clock gates, which are clocked ahead of the registers. It is registered
+  // at the port, so the write and the gate enables start from a flop.
+  generate
+    if (INPUT_REGISTER) begin : port_register
+      reg [135:0] flit_reg;
+      reg         valid_reg;
+
+      always @(posedge clk) begin
+        flit_reg <= in_flit;
+      end
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          valid_reg <= 1'b0;
+        end else begin
+          valid_reg <= in_valid;
+        end
+      end
+
+      assign link_flit = flit_reg;
+      assign link_valid = valid_reg;
+    end else begin : direct_input
+      assign link_flit = in_flit;
+      assign link_valid = in_valid;
+    end
+  endgenerate
+
   // The VC field is implied by the FIFO and is not stored.
-  assign stored_flit = {in_flit[135:130], in_flit[127:0]};
+  assign stored_flit = {link_flit[135:130], link_flit[127:0]};
 
   // VIRTUAL CHANNELS
   genvar v;
@@ -61,7 +93,7 @@ module input_unit #(
       reg  [1:0] mask;
       reg        second;
 
-      assign push = in_valid & (in_flit[129:128] == v);
+      assign push = link_valid & (link_flit[129:128] == v);
 
       vc_fifo #(
         .DEPTH (DEPTH)

@@ -928,179 +928,195 @@ module noc_row (
 
   // X LINKS
   link_pipe u_link_0to2 (
-    .clk        (noc_clk),
-    .rst_n      (slot_rst_n_0),
-    .in_flit    (east_out_flit_0),
-    .in_valid   (east_out_valid_0),
-    .out_flit   (west_in_flit_2),
-    .out_valid  (west_in_valid_2),
-    .in_credit  (west_out_credit_2),
-    .out_credit (east_in_credit_0)
+    .clk            (noc_clk),
+    .sender_rst_n   (slot_rst_n_0),
+    .receiver_rst_n (slot_rst_n_2),
+    .in_flit        (east_out_flit_0),
+    .in_valid       (east_out_valid_0),
+    .out_flit       (west_in_flit_2),
+    .out_valid      (west_in_valid_2),
+    .in_credit      (west_out_credit_2),
+    .out_credit     (east_in_credit_0)
   );
 
   link_pipe u_link_2to0 (
-    .clk        (noc_clk),
-    .rst_n      (slot_rst_n_2),
-    .in_flit    (west_out_flit_2),
-    .in_valid   (west_out_valid_2),
-    .out_flit   (east_in_flit_0),
-    .out_valid  (east_in_valid_0),
-    .in_credit  (east_out_credit_0),
-    .out_credit (west_in_credit_2)
+    .clk            (noc_clk),
+    .sender_rst_n   (slot_rst_n_2),
+    .receiver_rst_n (slot_rst_n_0),
+    .in_flit        (west_out_flit_2),
+    .in_valid       (west_out_valid_2),
+    .out_flit       (east_in_flit_0),
+    .out_valid      (east_in_valid_0),
+    .in_credit      (east_out_credit_0),
+    .out_credit     (west_in_credit_2)
   );
 
   link_pipe u_link_1to3 (
-    .clk        (noc_clk),
-    .rst_n      (slot_rst_n_1),
-    .in_flit    (east_out_flit_1),
-    .in_valid   (east_out_valid_1),
-    .out_flit   (west_in_flit_3),
-    .out_valid  (west_in_valid_3),
-    .in_credit  (west_out_credit_3),
-    .out_credit (east_in_credit_1)
+    .clk            (noc_clk),
+    .sender_rst_n   (slot_rst_n_1),
+    .receiver_rst_n (slot_rst_n_3),
+    .in_flit        (east_out_flit_1),
+    .in_valid       (east_out_valid_1),
+    .out_flit       (west_in_flit_3),
+    .out_valid      (west_in_valid_3),
+    .in_credit      (west_out_credit_3),
+    .out_credit     (east_in_credit_1)
   );
 
   link_pipe u_link_3to1 (
-    .clk        (noc_clk),
-    .rst_n      (slot_rst_n_3),
-    .in_flit    (west_out_flit_3),
-    .in_valid   (west_out_valid_3),
-    .out_flit   (east_in_flit_1),
-    .out_valid  (east_in_valid_1),
-    .in_credit  (east_out_credit_1),
-    .out_credit (west_in_credit_3)
+    .clk            (noc_clk),
+    .sender_rst_n   (slot_rst_n_3),
+    .receiver_rst_n (slot_rst_n_1),
+    .in_flit        (west_out_flit_3),
+    .in_valid       (west_out_valid_3),
+    .out_flit       (east_in_flit_1),
+    .out_valid      (east_in_valid_1),
+    .in_credit      (east_out_credit_1),
+    .out_credit     (west_in_credit_3)
   );
 
   link_pipe u_link_2to4 (
-    .clk        (noc_clk),
-    .rst_n      (slot_rst_n_2),
-    .in_flit    (east_out_flit_2),
-    .in_valid   (east_out_valid_2),
-    .out_flit   (west_in_flit_4),
-    .out_valid  (west_in_valid_4),
-    .in_credit  (west_out_credit_4),
-    .out_credit (east_in_credit_2)
+    .clk            (noc_clk),
+    .sender_rst_n   (slot_rst_n_2),
+    .receiver_rst_n (slot_rst_n_4),
+    .in_flit        (east_out_flit_2),
+    .in_valid       (east_out_valid_2),
+    .out_flit       (west_in_flit_4),
+    .out_valid      (west_in_valid_4),
+    .in_credit      (west_out_credit_4),
+    .out_credit     (east_in_credit_2)
   );
 
   link_pipe u_link_4to2 (
-    .clk        (noc_clk),
-    .rst_n      (slot_rst_n_4),
-    .in_flit    (west_out_flit_4),
-    .in_valid   (west_out_valid_4),
-    .out_flit   (east_in_flit_2),
-    .out_valid  (east_in_valid_2),
-    .in_credit  (east_out_credit_2),
-    .out_credit (west_in_credit_4)
+    .clk            (noc_clk),
+    .sender_rst_n   (slot_rst_n_4),
+    .receiver_rst_n (slot_rst_n_2),
+    .in_flit        (west_out_flit_4),
+    .in_valid       (west_out_valid_4),
+    .out_flit       (east_in_flit_2),
+    .out_valid      (east_in_valid_2),
+    .in_credit      (east_out_credit_2),
+    .out_credit     (west_in_credit_4)
   );
 
   link_pipe u_link_3to5 (
-    .clk        (noc_clk),
-    .rst_n      (slot_rst_n_3),
-    .in_flit    (east_out_flit_3),
-    .in_valid   (east_out_valid_3),
-    .out_flit   (west_in_flit_5),
-    .out_valid  (west_in_valid_5),
-    .in_credit  (west_out_credit_5),
-    .out_credit (east_in_credit_3)
+    .clk            (noc_clk),
+    .sender_rst_n   (slot_rst_n_3),
+    .receiver_rst_n (slot_rst_n_5),
+    .in_flit        (east_out_flit_3),
+    .in_valid       (east_out_valid_3),
+    .out_flit       (west_in_flit_5),
+    .out_valid      (west_in_valid_5),
+    .in_credit      (west_out_credit_5),
+    .out_credit     (east_in_credit_3)
   );
 
   link_pipe u_link_5to3 (
-    .clk        (noc_clk),
-    .rst_n      (slot_rst_n_5),
-    .in_flit    (west_out_flit_5),
-    .in_valid   (west_out_valid_5),
-    .out_flit   (east_in_flit_3),
-    .out_valid  (east_in_valid_3),
-    .in_credit  (east_out_credit_3),
-    .out_credit (west_in_credit_5)
+    .clk            (noc_clk),
+    .sender_rst_n   (slot_rst_n_5),
+    .receiver_rst_n (slot_rst_n_3),
+    .in_flit        (west_out_flit_5),
+    .in_valid       (west_out_valid_5),
+    .out_flit       (east_in_flit_3),
+    .out_valid      (east_in_valid_3),
+    .in_credit      (east_out_credit_3),
+    .out_credit     (west_in_credit_5)
   );
 
   link_pipe u_link_4to6 (
-    .clk        (noc_clk),
-    .rst_n      (slot_rst_n_4),
-    .in_flit    (east_out_flit_4),
-    .in_valid   (east_out_valid_4),
-    .out_flit   (west_in_flit_6),
-    .out_valid  (west_in_valid_6),
-    .in_credit  (west_out_credit_6),
-    .out_credit (east_in_credit_4)
+    .clk            (noc_clk),
+    .sender_rst_n   (slot_rst_n_4),
+    .receiver_rst_n (slot_rst_n_6),
+    .in_flit        (east_out_flit_4),
+    .in_valid       (east_out_valid_4),
+    .out_flit       (west_in_flit_6),
+    .out_valid      (west_in_valid_6),
+    .in_credit      (west_out_credit_6),
+    .out_credit     (east_in_credit_4)
   );
 
   link_pipe u_link_6to4 (
-    .clk        (noc_clk),
-    .rst_n      (slot_rst_n_6),
-    .in_flit    (west_out_flit_6),
-    .in_valid   (west_out_valid_6),
-    .out_flit   (east_in_flit_4),
-    .out_valid  (east_in_valid_4),
-    .in_credit  (east_out_credit_4),
-    .out_credit (west_in_credit_6)
+    .clk            (noc_clk),
+    .sender_rst_n   (slot_rst_n_6),
+    .receiver_rst_n (slot_rst_n_4),
+    .in_flit        (west_out_flit_6),
+    .in_valid       (west_out_valid_6),
+    .out_flit       (east_in_flit_4),
+    .out_valid      (east_in_valid_4),
+    .in_credit      (east_out_credit_4),
+    .out_credit     (west_in_credit_6)
   );
 
   link_pipe u_link_5to7 (
-    .clk        (noc_clk),
-    .rst_n      (slot_rst_n_5),
-    .in_flit    (east_out_flit_5),
-    .in_valid   (east_out_valid_5),
-    .out_flit   (west_in_flit_7),
-    .out_valid  (west_in_valid_7),
-    .in_credit  (west_out_credit_7),
-    .out_credit (east_in_credit_5)
+    .clk            (noc_clk),
+    .sender_rst_n   (slot_rst_n_5),
+    .receiver_rst_n (slot_rst_n_7),
+    .in_flit        (east_out_flit_5),
+    .in_valid       (east_out_valid_5),
+    .out_flit       (west_in_flit_7),
+    .out_valid      (west_in_valid_7),
+    .in_credit      (west_out_credit_7),
+    .out_credit     (east_in_credit_5)
   );
 
   link_pipe u_link_7to5 (
-    .clk        (noc_clk),
-    .rst_n      (slot_rst_n_7),
-    .in_flit    (west_out_flit_7),
-    .in_valid   (west_out_valid_7),
-    .out_flit   (east_in_flit_5),
-    .out_valid  (east_in_valid_5),
-    .in_credit  (east_out_credit_5),
-    .out_credit (west_in_credit_7)
+    .clk            (noc_clk),
+    .sender_rst_n   (slot_rst_n_7),
+    .receiver_rst_n (slot_rst_n_5),
+    .in_flit        (west_out_flit_7),
+    .in_valid       (west_out_valid_7),
+    .out_flit       (east_in_flit_5),
+    .out_valid      (east_in_valid_5),
+    .in_credit      (east_out_credit_5),
+    .out_credit     (west_in_credit_7)
   );
 
   link_pipe u_link_0to1 (
-    .clk        (noc_clk),
-    .rst_n      (slot_rst_n_0),
-    .in_flit    (west_out_flit_0),
-    .in_valid   (west_out_valid_0),
-    .out_flit   (west_in_flit_1),
-    .out_valid  (west_in_valid_1),
-    .in_credit  (west_out_credit_1),
-    .out_credit (west_in_credit_0)
+    .clk            (noc_clk),
+    .sender_rst_n   (slot_rst_n_0),
+    .receiver_rst_n (slot_rst_n_1),
+    .in_flit        (west_out_flit_0),
+    .in_valid       (west_out_valid_0),
+    .out_flit       (west_in_flit_1),
+    .out_valid      (west_in_valid_1),
+    .in_credit      (west_out_credit_1),
+    .out_credit     (west_in_credit_0)
   );
 
   link_pipe u_link_1to0 (
-    .clk        (noc_clk),
-    .rst_n      (slot_rst_n_1),
-    .in_flit    (west_out_flit_1),
-    .in_valid   (west_out_valid_1),
-    .out_flit   (west_in_flit_0),
-    .out_valid  (west_in_valid_0),
-    .in_credit  (west_out_credit_0),
-    .out_credit (west_in_credit_1)
+    .clk            (noc_clk),
+    .sender_rst_n   (slot_rst_n_1),
+    .receiver_rst_n (slot_rst_n_0),
+    .in_flit        (west_out_flit_1),
+    .in_valid       (west_out_valid_1),
+    .out_flit       (west_in_flit_0),
+    .out_valid      (west_in_valid_0),
+    .in_credit      (west_out_credit_0),
+    .out_credit     (west_in_credit_1)
   );
 
   link_pipe u_link_6to7 (
-    .clk        (noc_clk),
-    .rst_n      (slot_rst_n_6),
-    .in_flit    (east_out_flit_6),
-    .in_valid   (east_out_valid_6),
-    .out_flit   (east_in_flit_7),
-    .out_valid  (east_in_valid_7),
-    .in_credit  (east_out_credit_7),
-    .out_credit (east_in_credit_6)
+    .clk            (noc_clk),
+    .sender_rst_n   (slot_rst_n_6),
+    .receiver_rst_n (slot_rst_n_7),
+    .in_flit        (east_out_flit_6),
+    .in_valid       (east_out_valid_6),
+    .out_flit       (east_in_flit_7),
+    .out_valid      (east_in_valid_7),
+    .in_credit      (east_out_credit_7),
+    .out_credit     (east_in_credit_6)
   );
 
   link_pipe u_link_7to6 (
-    .clk        (noc_clk),
-    .rst_n      (slot_rst_n_7),
-    .in_flit    (east_out_flit_7),
-    .in_valid   (east_out_valid_7),
-    .out_flit   (east_in_flit_6),
-    .out_valid  (east_in_valid_6),
-    .in_credit  (east_out_credit_6),
-    .out_credit (east_in_credit_7)
+    .clk            (noc_clk),
+    .sender_rst_n   (slot_rst_n_7),
+    .receiver_rst_n (slot_rst_n_6),
+    .in_flit        (east_out_flit_7),
+    .in_valid       (east_out_valid_7),
+    .out_flit       (east_in_flit_6),
+    .out_valid      (east_in_valid_6),
+    .in_credit      (east_out_credit_6),
+    .out_credit     (east_in_credit_7)
   );
 
   // SCAN

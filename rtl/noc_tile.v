@@ -155,8 +155,9 @@ module noc_tile #(
   );
 
   input_unit #(
-    .PORT          (2),
-    .DATA_VC_DEPTH (DATA_VC_DEPTH)
+    .PORT           (2),
+    .DATA_VC_DEPTH  (DATA_VC_DEPTH),
+    .INPUT_REGISTER (1)
   ) u_input_yp (
     .clk            (noc_clk),
     .rst_n          (noc_rst_n),
@@ -181,8 +182,9 @@ module noc_tile #(
   );
 
   input_unit #(
-    .PORT          (3),
-    .DATA_VC_DEPTH (DATA_VC_DEPTH)
+    .PORT           (3),
+    .DATA_VC_DEPTH  (DATA_VC_DEPTH),
+    .INPUT_REGISTER (1)
   ) u_input_ym (
     .clk            (noc_clk),
     .rst_n          (noc_rst_n),
@@ -267,10 +269,9 @@ module noc_tile #(
   );
 
   // OUTPUT UNITS
-  // X outputs leave the tile unregistered and count X credits in the cycle
-  // they arrive, which keeps the folded X credit loop at 7 cycles.
+  // X outputs leave the tile unregistered, because the link register beside
+  // the tile captures them.
   output_unit #(
-    .CREDIT_BYPASS   (1),
     .OUTPUT_REGISTER (0),
     .CREDITS_VC0     (DATA_VC_DEPTH),
     .CREDITS_VC1     (DATA_VC_DEPTH),
@@ -291,7 +292,6 @@ module noc_tile #(
   );
 
   output_unit #(
-    .CREDIT_BYPASS   (1),
     .OUTPUT_REGISTER (0),
     .CREDITS_VC0     (DATA_VC_DEPTH),
     .CREDITS_VC1     (DATA_VC_DEPTH),
@@ -312,7 +312,6 @@ module noc_tile #(
   );
 
   output_unit #(
-    .CREDIT_BYPASS   (0),
     .OUTPUT_REGISTER (1),
     .CREDITS_VC0     (DATA_VC_DEPTH),
     .CREDITS_VC1     (DATA_VC_DEPTH),
@@ -333,7 +332,6 @@ module noc_tile #(
   );
 
   output_unit #(
-    .CREDIT_BYPASS   (0),
     .OUTPUT_REGISTER (1),
     .CREDITS_VC0     (DATA_VC_DEPTH),
     .CREDITS_VC1     (DATA_VC_DEPTH),
@@ -354,7 +352,6 @@ module noc_tile #(
   );
 
   output_unit #(
-    .CREDIT_BYPASS   (0),
     .OUTPUT_REGISTER (1),
     .CREDITS_VC0     (EJECT_DATA_DEPTH),
     .CREDITS_VC1     (0),

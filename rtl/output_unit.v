@@ -1,6 +1,5 @@
 // Output port of the router with downstream credit counters and congestion marking.
 module output_unit #(
-  parameter CREDIT_BYPASS   = 0,   // count the credit input in the cycle it arrives
   parameter OUTPUT_REGISTER = 1,   // register the outgoing flit
   parameter CREDITS_VC0     = 5,
   parameter CREDITS_VC1     = 5,
@@ -26,7 +25,7 @@ module output_unit #(
 
   localparam [11:0] CREDITS = {CREDITS_VC3[2:0], CREDITS_VC2[2:0], CREDITS_VC1[2:0], CREDITS_VC0[2:0]};
 
-  wire [2:0]   credit_return;
+  reg  [2:0]   credit_return;
   wire [3:0]   increment;
   wire [1:0]   mark_ready;
   reg  [3:0]   st_vc;                 // one-hot output VC of the flit in traversal
@@ -36,23 +35,13 @@ module output_unit #(
   wire [135:0] st_flit;
 
   // CREDIT INPUT
-  generate
-    if (CREDIT_BYPASS) begin : bypass
-      assign credit_return = in_credit;
-    end else begin : registered
-      reg [2:0] credit_reg;
-
-      always @(posedge clk) begin
-        if (!rst_n) begin
-          credit_reg <= 3'd0;
-        end else begin
-          credit_reg <= in_credit;
-        end
-      end
-
-      assign credit_return = credit_reg;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      credit_return <= 3'd0;
+    end else begin
+      credit_return <= in_credit;
     end
-  endgenerate
+  end
 
   // CREDIT COUNTERS
   // The decrement is the late switch allocator grant, so it only selects

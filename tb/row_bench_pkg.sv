@@ -237,12 +237,12 @@ package row_bench_pkg;
       end
       track_marking(out_valid, out_flit);
 
-      // Drain one flit that arrived at an earlier edge
+      // Drain one flit from the second edge after its arrival, as a tile behind its port register does
       drive_credit = 0;
       if (int'($urandom_range(99)) < drain_percent) begin
         for (int turn = 0; turn < 4; turn++) begin
           vc = (pop_turn + turn) % 4;
-          if (buffer[vc].size() > 0 && arrival[vc][0] < env.cycle) begin
+          if (buffer[vc].size() > 0 && arrival[vc][0] < env.cycle - 1) begin
             void'(buffer[vc].pop_front());
             void'(arrival[vc].pop_front());
             drive_credit = {1'b1, 2'(vc)};
@@ -400,6 +400,7 @@ package row_bench_pkg;
 
     // marking
     bit          check_marks = 1;
+    bit          expect_unmarked = 0;  // lone flits, which no output may mark
     longint      marks_checked = 0;
     longint      marks_unchecked = 0;
     longint      marks_expected = 0;
@@ -411,8 +412,10 @@ package row_bench_pkg;
     longint      y_in_flits[2][8][4];
     longint      local_notifications = 0;
     longint      data_to_y[2][8];
+    int          pair_exits[8][64];  // local packets out on Y, by source slot and destination
     longint      latency_cycles[int unsigned];
     longint      tail_exit_cycle = 0;
+    longint      notification_exit_cycle = 0;
 
     function new();
       void'($value$plusargs("data_vc_depth=%d", data_depth));
@@ -424,6 +427,8 @@ package row_bench_pkg;
       end
       foreach (data_to_y[side, slot])
         data_to_y[side][slot] = 0;
+      foreach (pair_exits[slot, dest])
+        pair_exits[slot][dest] = 0;
       for (int slot = 0; slot < 8; slot++) begin
         tiles[slot] = new(slot, this);
         ports[SIDE_YP][slot] = new(slot, SIDE_YP, this);
@@ -530,14 +535,14 @@ package row_bench_pkg;
     endfunction
 
     // Packet of the rest of the torus, travelling Y+ when it enters on ym_in
-    function row_packet y_packet(int slot, int side, bit notification, bit to_row, int length);
+    function row_packet y_packet(int slot, int side, bit notification, bit to_row, int length, int src_column = -1);
       bit        positive = side == SIDE_YM;
       int        reach = positive ? 4 : 3;
       int        hops_before = random_range(1, to_row ? reach : reach - 1);
       int        hops_after = to_row ? 0 : random_range(1, reach - hops_before);
       bit [2:0]  src_y = positive ? cfg.row_y - 3'(hops_before) : cfg.row_y + 3'(hops_before);
       bit [2:0]  dest_y = positive ? cfg.row_y + 3'(hops_after) : cfg.row_y - 3'(hops_after);
-      bit [2:0]  src_x = 3'($urandom);
+      bit [2:0]  src_x = src_column < 0 ? 3'($urandom) : 3'(src_column);
       bit [2:0]  dest_x = node_of_slot[slot];
       row_packet packet;
 
@@ -627,6 +632,7 @@ package row_bench_pkg;
       if (flit_vc(flit)[1]) begin
         if (flit_mark(flit) && head_src_y(flit_data(flit)) == cfg.row_y)
           notifications_marked++;
+        notification_exit_cycle = cycle;
         board.observe_notification(channel, flit, cycle);
         return;
       end
@@ -642,18 +648,20 @@ package row_bench_pkg;
       $cast(packet, complete);
       if (packet.entry_port == DIR_LOCAL) begin
         data_to_y[side][slot]++;
+        pair_exits[packet.entry_slot][{packet.dest_y, packet.dest_x}]++;
         schedule_notification(packet, flit_src_of(packet));
       end
     endfunction
 
-    // Marking off
+    // Marking off, or lone flits
     function void check_unmarked(int channel, flit_t flit);
       noc_packet packet = board.last_packet;
-      if (packet == null || cfg.mark_threshold != 0)
+      if (packet == null || (cfg.mark_threshold != 0 && !expect_unmarked))
         return;
       if (flit_mark(flit) != packet.marked_in[board.last_index])
-        noc_fail($sformatf("cycle %0d %s: packet %0d flit %0d mark %0d with marking off", cycle, channel_name(channel),
-                           packet.id, board.last_index, flit_mark(flit)));
+        noc_fail($sformatf("cycle %0d %s: packet %0d flit %0d mark %0d, %s", cycle, channel_name(channel),
+                           packet.id, board.last_index, flit_mark(flit),
+                           expect_unmarked ? "alone on every link" : "with marking off"));
     endfunction
 
     // Source fields written by the row
@@ -707,19 +715,36 @@ package row_bench_pkg;
     endfunction
 
     // Oldest held notification, with the given mark
-    function void release_one(bit mark);
+    function pending_notification_t release_one(bit mark);
       foreach (scheduled[index])
         if (scheduled[index].held) begin
           scheduled[index].held = 0;
           scheduled[index].due = cycle;
           scheduled[index].mark = mark;
-          return;
+          return scheduled[index];
         end
       noc_fail("no held notification to release");
+      return scheduled[0];
+    endfunction
+
+    // Held notification for one source and destination
+    function void release_for(bit [5:0] src, bit [5:0] own, bit mark);
+      foreach (scheduled[index])
+        if (scheduled[index].held && {scheduled[index].src_y, scheduled[index].src_x} == src &&
+            {scheduled[index].own_y, scheduled[index].own_x} == own) begin
+          scheduled[index].held = 0;
+          scheduled[index].due = cycle;
+          scheduled[index].mark = mark;
+          return;
+        end
+      noc_fail($sformatf("no held notification from (%0d,%0d) to (%0d,%0d)", own[2:0], own[5:3], src[2:0], src[5:3]));
     endfunction
 
     function int held_notifications();
-      return scheduled.size();
+      int total = 0;
+      foreach (scheduled[index])
+        total += scheduled[index].held;
+      return total;
     endfunction
 
     // Only a packet that entered at the same slot can be judged, because a hop inside the row may have

@@ -958,9 +958,12 @@ module row_tb;
     longint body[5];
     real    steps;
     int     step_count;
+    real    y_hop = 0;
     bit [2:0] row;
 
-    power_up(make_cfg(3'd2, RESET_SLOT_X, 3'd0, 8'd8, 6'd32, 2'd1, 3'd1, 16'd256), 1'b0);
+    // Threshold 6 and window 1 mark no flit that is alone on its links
+    power_up(make_cfg(3'd2, RESET_SLOT_X, 3'd6, 8'd1, 6'd32, 2'd1, 3'd1, 16'd256), 1'b0);
+    env.expect_unmarked = 1;
     row = env.cfg.row_y;
     set_rates(100, 100, 100, 100);
     steps = 0;
@@ -991,12 +994,35 @@ module row_tb;
         longint    start = env.cycle;
         while (!env.latency_cycles.exists(packet.id) && env.cycle - start < 200)
           @(posedge noc_clk);
-        if (!env.latency_cycles.exists(packet.id) || env.latency_cycles[packet.id] != 5)
-          noc_fail($sformatf("Y hop at slot %0d: head took %0d cycles from %s_in to the opposite output, expected 5",
+        if (!env.latency_cycles.exists(packet.id) || env.latency_cycles[packet.id] != 6)
+          noc_fail($sformatf("Y hop at slot %0d: head took %0d cycles from %s_in to the opposite output, expected 6",
                              slot, env.latency_cycles.exists(packet.id) ? env.latency_cycles[packet.id] : -1,
                              side == SIDE_YP ? "yp" : "ym"));
+        // the next row writes the flit after its own port register
+        if (env.latency_cycles.exists(packet.id) && env.latency_cycles[packet.id] + 2.0 > y_hop)
+          y_hop = env.latency_cycles[packet.id] + 2.0;
         drain("Y hop");
       end
+
+    // Notifications alone, from every tile back over one to four X hops to a column of another row. They are
+    // head flits, so each added hop adds the same step as for a data head.
+    for (int slot = 0; slot < 8; slot++)
+      for (int direction = 0; direction < 2; direction++) begin
+        real note_sum = 0;
+        int  note_count = 0;
+        for (int hops = 1; hops <= 4 - direction; hops++) begin
+          bit [2:0] column = direction ? env.node_of_slot[slot] - 3'(hops) : env.node_of_slot[slot] + 3'(hops);
+          void'(env.y_packet(slot, SIDE_YM, 1'b0, 1'b1, 1, column));
+          drain("notification probe", 300);
+          latency[hops] = env.notification_exit_cycle - env.tail_exit_cycle;
+        end
+        check_steps($sformatf("notifications X%s from slot %0d", direction ? "-" : "+", slot), latency, 4 - direction, 6,
+                    note_sum, note_count);
+      end
+
+    // A late tail gains two cycles a hop on its head and can cross an output within the head's credit loop,
+    // where the counter may mark it
+    env.expect_unmarked = 0;
 
     // Body flits that do not wait
     for (int hops = 1; hops <= 4; hops++)
@@ -1010,7 +1036,8 @@ module row_tb;
     end
 
     $display("X hop: %0.2f cycles between arrivals at consecutive routers", steps / step_count);
-    $display("FIGURE hop_latency_cycles %0.2f", steps / step_count + 1.0);
+    $display("Y hop: %0.2f cycles from a Y input to the next row's FIFO write", y_hop);
+    $display("FIGURE hop_latency_cycles %0.2f", y_hop > steps / step_count + 1.0 ? y_hop : steps / step_count + 1.0);
     if (steps / step_count + 1.0 != 7.0)
       noc_fail($sformatf("hop latency %0.2f cycles, the interface gives 7", steps / step_count + 1.0));
   endtask
@@ -1141,13 +1168,117 @@ module row_tb;
       noc_fail($sformatf("throttle %s: %0d packets left, the model allows %0d", what, env.data_to_y[SIDE_YP][2], expected));
   endtask
 
+  typedef longint cycle_list_t[$];
+
+  // First release of each group that one timer step opens
+  function automatic cycle_list_t bursts(cycle_list_t releases);
+    cycle_list_t starts;
+    foreach (releases[index])
+      if (index == 0 || releases[index] - releases[index - 1] > 8)
+        starts.push_back(releases[index]);
+    return starts;
+  endfunction
+
   task automatic release_one(throttle_model model, bit [5:0] dest, bit mark, inout int expected, inout int waiting);
     int injected;
-    env.release_one(mark);
+    void'(env.release_one(mark));
     model.cycle(1'b0, 6'd0, 1'b1, dest, mark);
     injected = model_inject(model, dest, waiting);
     expected += injected;
     waiting -= injected;
+  endtask
+
+  // THROTTLE SWEEP
+
+  throttle_model sweep_models[8];
+  bit [5:0]      sweep_queue[8][$];
+  int            sweep_expected[8][64];
+
+  // Heads that each tile's throttle lets go now, every queue taken in order as the local unit takes it
+  function automatic void sweep_inject();
+    foreach (sweep_queue[slot])
+      while (sweep_queue[slot].size() > 0 && sweep_models[slot].can_inject(sweep_queue[slot][0])) begin
+        sweep_models[slot].cycle(1'b1, sweep_queue[slot][0], 1'b0, 6'd0, 1'b0);
+        sweep_expected[slot][sweep_queue[slot][0]]++;
+        void'(sweep_queue[slot].pop_front());
+      end
+  endfunction
+
+  function automatic void sweep_offer(bit [5:0] dests[$]);
+    foreach (dests[index])
+      for (int slot = 0; slot < 8; slot++) begin
+        void'(env.local_packet(slot, dests[index][2:0], dests[index][5:3], 1));
+        sweep_queue[slot].push_back(dests[index]);
+      end
+  endfunction
+
+  // Waits for the packets that the model lets out, then compares every source and destination. A packet
+  // that leaves too early is seen at the latest in the next comparison.
+  task automatic sweep_check(string what, int timeout);
+    longint start = env.cycle;
+    longint wanted = 0;
+    longint seen;
+    foreach (sweep_expected[slot, dest])
+      wanted += sweep_expected[slot][dest];
+    do begin
+      @(posedge noc_clk);
+      seen = 0;
+      foreach (env.data_to_y[side, slot])
+        seen += env.data_to_y[side][slot];
+    end while (seen < wanted && env.cycle - start < timeout);
+    foreach (sweep_expected[slot, dest])
+      if (env.pair_exits[slot][dest] != sweep_expected[slot][dest]) begin
+        noc_fail($sformatf("throttle sweep, %s: %0d packets from slot %0d to (%0d,%0d) left, the model allows %0d",
+                           what, env.pair_exits[slot][dest], slot, dest % 8, dest / 8, sweep_expected[slot][dest]));
+        return;
+      end
+  endtask
+
+  // Every entry of every tile at a window limit of 2. Two packets go to every node of the other rows, and a
+  // third to each waits at the head of its queue until one notification from its destination is let through.
+  // A fourth then waits for two marked ones, which leave W at 1. The queues are taken in order, so every
+  // entry comes to the head in turn.
+  task automatic sweep_entries(noc_cfg_t cfg);
+    bit [5:0] dests[$];
+
+    env.hold_notifications = 1;
+    foreach (sweep_models[slot]) begin
+      sweep_models[slot] = new();
+      sweep_models[slot].reset_cfg(cfg.window_limit, cfg.decrease_shift, cfg.increase_step, cfg.timer_period);
+      sweep_models[slot].cycle(1'b0, 6'd0, 1'b0, 6'd0, 1'b0, 1'b0);
+      sweep_models[slot].cycle(1'b0, 6'd0, 1'b0, 6'd0, 1'b0, 1'b1);
+      sweep_queue[slot].delete();
+    end
+    foreach (sweep_expected[slot, dest])
+      sweep_expected[slot][dest] = 0;
+    for (int dest = 0; dest < 64; dest++)
+      if (dest[5:3] != env.cfg.row_y)
+        dests.push_back(6'(dest));
+
+    // First packets
+    for (int round = 0; round < 3; round++)
+      sweep_offer(dests);
+    sweep_inject();
+    sweep_check("first packets", 1500);
+
+    // One destination at a time
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1)
+        sweep_offer(dests);
+      foreach (dests[index]) begin
+        for (int slot = 0; slot < 8; slot++)
+          for (int count = 0; count <= pass; count++) begin
+            env.release_for({env.cfg.row_y, env.node_of_slot[slot]}, dests[index], pass == 1);
+            sweep_models[slot].cycle(1'b0, 6'd0, 1'b1, dests[index], pass == 1);
+          end
+        sweep_inject();
+        sweep_check($sformatf("%s from (%0d,%0d)", pass == 1 ? "two marked notifications" : "one notification",
+                              dests[index][2:0], dests[index][5:3]), 150);
+      end
+    end
+    wait_noc(60);
+    sweep_check("after the last destination", 0);
+    drain("throttle sweep", 6000);
   endtask
 
   task automatic test_throttle();
@@ -1157,13 +1288,28 @@ module row_tb;
     bit [5:0]      dest;
     int            expected;
     int            waiting;
-    longint        release_cycle[$];
-    longint        model_release[$];
+    cycle_list_t   release_cycle;
+    cycle_list_t   model_release;
     longint        seen;
 
-    // Light traffic, threshold 3
-    cfg = make_cfg(row, RESET_SLOT_X, 3'd3, 8'd8, 6'd32, 2'd1, 3'd1, 16'd256);
+    // Every entry, limit 2
+    cfg = make_cfg(row, RESET_SLOT_X, 3'd0, 8'd8, 6'd2, 2'd1, 3'd1, 16'd0);
     power_up(cfg, 1'b0);
+    set_rates(100, 100, 100, 100);
+    sweep_entries(cfg);
+
+    // Notifications inside the row, still at limit 2, so the third and fourth packets to a node wait for them
+    for (int round = 0; round < 4; round++)
+      for (int slot = 0; slot < 8; slot++)
+        for (int hops = 1; hops < 8; hops++)
+          void'(env.local_packet(slot, env.node_of_slot[slot] + 3'(hops), row, random_range(1, 3)));
+    drain("notifications inside the row", 3000);
+
+    // Light traffic, threshold 3, after a network reset that reloads every window
+    cfg = make_cfg(row, RESET_SLOT_X, 3'd3, 8'd8, 6'd8, 2'd2, 3'd2, 16'd256);
+    configure(cfg, "light traffic");
+    noc_reset_pulse(16);
+    resume_network(1'b1, "reload for light traffic");
     local_max_length = 2;
     y_max_length = 2;
     set_rates(8, 8, 100, 100);
@@ -1175,22 +1321,24 @@ module row_tb;
       noc_fail($sformatf("light traffic with threshold 3: %0d notifications arrived marked", env.notifications_marked));
 
     // Windows, with the neighbour row holding notifications
-    model.reset_cfg(6'd32, 2'd1, 3'd1, 16'd256);
+    noc_reset_pulse(16);
+    resume_network(1'b1, "reload for the window checks");
+    model.reset_cfg(6'd8, 2'd2, 3'd2, 16'd256);
     model.cycle(1'b0, 6'd0, 1'b0, 6'd0, 1'b0, 1'b0);
     model.cycle(1'b0, 6'd0, 1'b0, 6'd0, 1'b0, 1'b1);
-    cfg = make_cfg(row, RESET_SLOT_X, 3'd0, 8'd8, 6'd4, 2'd1, 3'd1, 16'd0);
+    cfg = make_cfg(row, RESET_SLOT_X, 3'd0, 8'd8, 6'd8, 2'd2, 3'd2, 16'd0);
     configure(cfg, "throttle constants");
-    model.set_cfg(6'd4, 2'd1, 3'd1, 16'd0);
+    model.set_cfg(cfg.window_limit, cfg.decrease_shift, cfg.increase_step, cfg.timer_period);
     set_rates(100, 100, 100, 100);
     env.hold_notifications = 1;
     env.data_to_y[SIDE_YP][2] = 0;
     dest = {row + 3'd1, env.node_of_slot[2]};
-    waiting = 16;
+    waiting = 40;
     for (int index = 0; index < waiting; index++)
       void'(env.local_packet(2, dest[2:0], dest[5:3], 1));
     expected = model_inject(model, dest, waiting);
     waiting -= expected;
-    check_window("limit 4", expected);
+    check_window("limit 8", expected);
     release_one(model, dest, 1'b0, expected, waiting);
     check_window("one notification", expected);
     for (int index = 0; index < 4; index++) begin
@@ -1204,7 +1352,7 @@ module row_tb;
     // Timer steps
     cfg.timer_period = 16'd2;
     configure(cfg, "timer period");
-    model.set_cfg(6'd4, 2'd1, 3'd1, 16'd2);
+    model.set_cfg(cfg.window_limit, cfg.decrease_shift, cfg.increase_step, cfg.timer_period);
     seen = env.data_to_y[SIDE_YP][2];
     for (int cycle = 0; cycle < 600; cycle++) begin
       if (model.can_inject(dest) && waiting > 0) begin
@@ -1221,11 +1369,13 @@ module row_tb;
         release_cycle.push_back(env.cycle);
       end
     end
-    $display("timer: %0d packets released, %0d in the model", release_cycle.size(), model_release.size());
+    release_cycle = bursts(release_cycle);
+    model_release = bursts(model_release);
+    $display("timer: %0d windows raised, %0d in the model", release_cycle.size(), model_release.size());
     if (release_cycle.size() != model_release.size())
-      noc_fail($sformatf("timer: %0d packets released, the model releases %0d", release_cycle.size(), model_release.size()));
+      noc_fail($sformatf("timer: %0d windows raised, the model raises %0d", release_cycle.size(), model_release.size()));
     else if (release_cycle.size() > 1 && release_cycle[1] - release_cycle[0] != model_release[1] - model_release[0])
-      noc_fail($sformatf("timer: releases %0d cycles apart, the model gives %0d", release_cycle[1] - release_cycle[0],
+      noc_fail($sformatf("timer: windows raised %0d cycles apart, the model gives %0d", release_cycle[1] - release_cycle[0],
                          model_release[1] - model_release[0]));
     check_window("timer steps", expected);
 
@@ -1233,19 +1383,17 @@ module row_tb;
     cfg.window_limit = 6'd2;
     cfg.timer_period = 16'd0;
     configure(cfg, "lower limit");
-    model.set_cfg(6'd2, 2'd1, 3'd1, 16'd0);
-    release_one(model, dest, 1'b0, expected, waiting);
-    release_one(model, dest, 1'b0, expected, waiting);
+    model.set_cfg(cfg.window_limit, cfg.decrease_shift, cfg.increase_step, cfg.timer_period);
+    while (model.get_count(dest) > 2)
+      release_one(model, dest, 1'b0, expected, waiting);
     check_window("limit lowered to 2", expected);
     release_one(model, dest, 1'b0, expected, waiting);
     check_window("limit 2, one more notification", expected);
     release_one(model, dest, 1'b1, expected, waiting);
     check_window("limit 2, marked notification", expected);
-    release_one(model, dest, 1'b1, expected, waiting);
-    check_window("limit 2, second marked notification", expected);
     cfg.timer_period = 16'd2;
     configure(cfg, "timer on again");
-    model.set_cfg(6'd2, 2'd1, 3'd1, 16'd2);
+    model.set_cfg(cfg.window_limit, cfg.decrease_shift, cfg.increase_step, cfg.timer_period);
     for (int cycle = 0; cycle < 300; cycle++) begin
       int injected = model_inject(model, dest, waiting);
       expected += injected;
@@ -1253,6 +1401,15 @@ module row_tb;
       model.cycle(1'b0, 6'd0, 1'b0, 6'd0, 1'b0);
     end
     check_window("limit 2 after timer steps", expected);
+
+    // The stored window keeps the lower limit
+    cfg.window_limit = 6'd8;
+    cfg.timer_period = 16'd0;
+    configure(cfg, "limit raised again");
+    model.set_cfg(cfg.window_limit, cfg.decrease_shift, cfg.increase_step, cfg.timer_period);
+    while (env.held_notifications() > 0)
+      release_one(model, dest, 1'b0, expected, waiting);
+    check_window("limit raised to 8", expected);
     drain("throttle");
 
     // Marking under congestion
@@ -1288,6 +1445,28 @@ module row_tb;
       drain($sformatf("dateline traffic in row %0d", rows[index]), 8000);
       $display("row %0d: %0d packets and %0d notifications delivered so far", rows[index], env.board.delivered_packets,
                env.board.delivered_notifications);
+    end
+
+    // Every output held while long packets queue behind it
+    set_rates(100, 100, 0, 0);
+    run_traffic(300);
+    set_rates(100, 100, 100, 85);
+    drain("outputs held", 8000);
+
+    // Every Y+ output held while a short and a long packet from its own tile wait for it, so that the long one
+    // fills one data VC of the local input. The second round starts with two short packets, and the long one
+    // then takes the other data VC.
+    for (int round = 0; round < 2; round++) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        env.ports[SIDE_YP][slot].drain_percent = 0;
+        for (int index = 0; index <= round; index++)
+          void'(env.local_packet(slot, env.node_of_slot[slot], env.cfg.row_y + 3'd1, 2));
+        void'(env.local_packet(slot, env.node_of_slot[slot], env.cfg.row_y + 3'd1, 20));
+      end
+      wait_noc(150);
+      for (int slot = 0; slot < 8; slot++)
+        env.ports[SIDE_YP][slot].drain_percent = 100;
+      drain("Y+ outputs held", 3000);
     end
     for (int side = 0; side < 2; side++)
       for (int slot = 0; slot < 8; slot++)

@@ -147,8 +147,9 @@ module tile_tb;
   class tile_bench;
 
     // PORT TIMING
-    // Cycle counts seen from the tile's pins. An X neighbour sits behind two link registers each way,
-    // a Y neighbour is a tile with registered outputs and registered credit inputs.
+    // Cycle counts seen from the tile's pins. An X neighbour sits behind two link registers for flits and one
+    // for credits, and registers its credit input. A Y neighbour is a tile with registered outputs, flit inputs
+    // and credit inputs.
 
     function bit is_x(int port);
       return port == DIR_WEST || port == DIR_EAST;
@@ -156,7 +157,7 @@ module tile_tb;
 
     // from a credit arriving at the tile to the first flit out of the tile that may use it
     function int credit_use_lag(int port);
-      return is_x(port) ? 1 : 3;
+      return is_x(port) ? 2 : 3;
     endfunction
 
     // from a credit leaving the tile to the first flit that the upstream neighbour can send with it
@@ -166,12 +167,12 @@ module tile_tb;
 
     // from a flit leaving the tile to the downstream neighbour's earliest switch allocation of it
     function int drain_lag(int port);
-      return is_x(port) ? 3 : 1;
+      return is_x(port) ? 3 : 2;
     endfunction
 
     // from the downstream neighbour's switch allocation to its credit at the tile
     function int credit_return_lag(int port);
-      return is_x(port) ? 3 : 1;
+      return is_x(port) ? 2 : 1;
     endfunction
 
     function int vc_depth(int vc);
@@ -1515,7 +1516,7 @@ module tile_tb;
     endtask
 
     // Uncontended head flits and body flits, from each input port to each output it can reach.
-    int latency_worst_x = 0;
+    int latency_worst_hop = 0;
 
     task measure_latency(bit [11:0] pair, bit body, output int head_cycles, output int body_cycles);
       int        port;
@@ -1568,8 +1569,9 @@ module tile_tb;
             continue;
           seen[in_port][exit_port] = 1'b1;
           measure_latency(pair, 1'b1, head_cycles, body_cycles);
-          // X output in cycle 5, Y output register in cycle 6, lcl_out behind the ejection buffer in cycle 7
-          want = is_x(exit_port) ? 4 : (exit_port == LOCAL ? 6 : 5);
+          // X output in cycle 5, Y output register in cycle 6, lcl_out behind the ejection buffer in cycle 7,
+          // each one cycle later from a Y input, which is registered at the port
+          want = (is_x(exit_port) ? 4 : (exit_port == LOCAL ? 6 : 5)) + (is_x(in_port) ? 0 : 1);
           $display("latency %s -> %s: head %0d cycles, body %0d cycles", port_name(in_port), port_name(exit_port),
                    head_cycles, body_cycles);
           if (head_cycles != want)
@@ -1578,8 +1580,10 @@ module tile_tb;
           if (body_cycles != want - 2)
             fail($sformatf("body flit from %s input took %0d cycles to %s, expected %0d", port_name(in_port),
                            body_cycles, port_name(exit_port), want - 2));
-          if (is_x(in_port) && is_x(exit_port) && head_cycles > latency_worst_x)
-            latency_worst_x = head_cycles;
+          // to the next router's FIFO write: two link registers after an X output, the next row's port
+          // register after a Y output
+          if (exit_port != LOCAL && head_cycles + (is_x(exit_port) ? 3 : 2) > latency_worst_hop)
+            latency_worst_hop = head_cycles + (is_x(exit_port) ? 3 : 2);
           checked++;
         end
       end
@@ -1595,8 +1599,7 @@ module tile_tb;
                last_local_head_exit - last_local_head_accept);
       drain("latency");
 
-      // input port in cycle 1, X output in cycle 5, two link registers, written at the end of cycle 7
-      $display("FIGURE hop_latency_cycles %0d", latency_worst_x + 1 + 2);
+      $display("FIGURE hop_latency_cycles %0d", latency_worst_hop);
     endtask
 
     // One stream that crosses the tile from one X input to the opposite X output.
