@@ -20,3 +20,10 @@ layout = FLOW_BUILD=$(1) FLOW_HOOKS=$(FLOW_HOOKS) $(PNR) $(2) 2>&1 | tee $(3) &&
 # EQUIVALENCE
 # $(call equivalence,LEVEL,NETLIST,SCAN): proves NETLIST against the RTL.
 equivalence = tools/eqcheck/prove.sh $(1) $(2) $(3)
+
+# GATE-LEVEL SIMULATION
+# $(call gate_sim,TOP,FILES,PLUSARGS,LOG): a netlist bench in four states at
+# zero delay, with the cells' specify blocks left out. Two threads and a fixed
+# seed, so that runs repeat.
+GATE_SIM := $(SIM) -nospecify --threads 2 --build-threads 2 --seed 1
+gate_sim = $(GATE_SIM) +incdir+tb --top $(1) $(2) $(3) 2>&1 | tee $(4)

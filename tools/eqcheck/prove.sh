@@ -10,7 +10,8 @@ scan=${3:-}
 root=$(pwd)
 
 # The checker refuses paths through links and inputs in its own folder.
-work=$(readlink -f "build/$level")/eqcheck
+# EQCHECK_BUILD names another build folder for the work.
+work=$(readlink -f "${EQCHECK_BUILD:-build/$level}")/eqcheck
 rm -rf "$work"
 mkdir -p "$work/in"
 
