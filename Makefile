@@ -25,7 +25,7 @@ $(TILE)/stamp.synth: FORCE
 $(TILE)/synth.v: $(TILE)/stamp.synth
 	$(call synthesize,noc_tile,$(TILE),constraints/noc_tile.func.sdc)
 
-# The row takes the tile as a black box, timed by the slow view of the placed
+# The row takes the tile as a black box, timed by the slow view of the routed
 # tile.
 ROW_TILE_LIB := $(TILE)/noc_tile_SS.lib
 
@@ -65,12 +65,13 @@ place-tile: $(TILE)/placed.def
 include flow/tile_route.mk
 
 # ABSTRACT VIEWS
-# Each corner's Liberty comes from a session that loads that corner alone.
-TILE_CORNERS := SS TT FF
+# From the routed tile with extracted parasitics. Each corner's Liberty comes
+# from a session that loads that corner alone (TILE_CORNERS in
+# flow/tile_route.mk).
 TILE_VIEWS := $(TILE)/noc_tile.lef $(TILE_CORNERS:%=$(TILE)/noc_tile_%.lib)
 
-$(TILE)/stamp.abstract: $(TILE)/placed.odb FORCE
-	@flow/stamp.sh $@ $(TILE)/placed.odb flow/tile_abstract.tcl $(TILE_COMMON)
+$(TILE)/stamp.abstract: $(TILE)/final.odb FORCE
+	@flow/stamp.sh $@ $(TILE)/final.odb flow/tile_abstract.tcl $(TILE_COMMON)
 
 $(TILE)/noc_tile_%.lib: $(TILE)/stamp.abstract
 	FLOW_CORNER=$* $(call layout,$(TILE),flow/tile_abstract.tcl,$(TILE)/abstract_$*.log)
@@ -97,14 +98,16 @@ early: $(TILE)/placed.def $(ROW_LAST)
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: $(TILE)/placed.def $(if $(wildcard flow/row.mk),$(ROW)/placed.def)
 	CHECK_LEVEL=tile openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
-	CHECK_LEVEL=row openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_LEVEL=row ROW_DEF=$(ROW)/placed.def TILE_LEF=$(TILE)/noc_tile.lef openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # CI
 # Sign-off's function group as far as the project has reached it, then the
 # flow at full size through placement at both levels, equivalence, early
 # sign-off and the floorplan check.
 FUNCTION_CHECKS ?= lock,design,bench,mutants
-export FUNCTION_CHECKS
+FLOW_TILE_TARGETS ?= place-tile abstract-tile
+FLOW_ROW_TARGETS ?= synth-row place-row
+export FUNCTION_CHECKS FLOW_TILE_TARGETS FLOW_ROW_TARGETS
 
 test:
 	scripts/run_checks.sh
@@ -118,3 +121,4 @@ pictures: $(TILE)/placed.def $(ROW)/placed.def
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
 
 -include flow/row.mk
+include tb/gate.mk

@@ -1,13 +1,13 @@
 set corner $::env(FLOW_CORNER)
 source flow/load.tcl
 
-read_db $build/placed.odb
+read_db $build/final.odb
 
 # VIEW CONSTRAINTS
 # The view is written from the functional constraints less set_driving_cell,
 # which would otherwise count the slow port driver into every arc.
 set source [open constraints/noc_tile.func.sdc]
-set view_sdc [open $build/abstract.sdc w]
+set view_sdc [open $build/abstract_$corner.sdc w]
 foreach line [split [read $source] \n] {
   if {![string match set_driving_cell* $line]} {
     puts $view_sdc $line
@@ -15,11 +15,19 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $view_sdc
-read_sdc $build/abstract.sdc
+set ::clock_tree_built 1
+read_sdc $build/abstract_$corner.sdc
+set_propagated_clock [all_clocks]
 source $kit_rc_script
-estimate_parasitics -placement
+
+# PARASITICS
+extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+write_spef $build/noc_tile_$corner.spef
+read_spef $build/noc_tile_$corner.spef
 
 # VIEWS
+# One corner is loaded in each session, so that no view takes another
+# corner's clock-to-output.
 write_timing_model -library_name noc_tile_$corner $build/noc_tile_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/noc_tile.lef

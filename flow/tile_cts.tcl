@@ -20,13 +20,14 @@ set_wire_rc -clock -layer M5
 
 # CLOCK TREE
 # LVT buffers, BUFx12 class at the root and the branches. The skew bound is
-# the tree's own, so that the builder does not spend skew on timing.
+# the tree's own, so that the builder does not spend skew on timing, and the
+# branches behind the clock gates are balanced against the free ones.
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set clock_max_skew 30
 set clock_cluster_size 24
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size
+  -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size -balance_levels
 report_cts -out_file $build/cts_tree.txt
 
 # PORT BUDGETS ON THE TREE
@@ -39,7 +40,9 @@ set_propagated_clock [all_clocks]
 # REPAIR
 set hold_margin 5              ;# flat timing at the row reads tile hold 4 to 6 ps worse
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]     ;# scan_en tree slew, as at placement
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -29,7 +29,9 @@ set before [list [worst_slack -max -corner SS] [total_negative_slack -max -corne
 # REPAIR ON THE GLOBAL ROUTES
 set hold_margin 5
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]     ;# scan_en tree slew, as at placement
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

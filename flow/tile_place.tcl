@@ -6,9 +6,36 @@ source $kit_rc_script
 
 # PLACEMENT
 global_placement -timing_driven -skip_initial_place -density $place_density -random_seed $place_seed
+
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own beside its pin. The clock
+# is left to the tree, and scan_en, which is constant in both modes, is left
+# to the buffer tree of the stitch stage.
+buffer_ports -inputs -outputs
+
+# Setup repair would otherwise turn some input buffers into inverters, which
+# leaves the port without a buffer. The outputs stay free for sizing.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[$bterm getIoType] eq "INPUT" && [llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+
 estimate_parasitics -placement
+
+# scan_en is held constant by the functional constraints, which hides the
+# slew of its buffer tree from repair, so the tree is repaired with the case
+# analysis lifted.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
+
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement

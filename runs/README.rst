@@ -68,6 +68,22 @@ Runs
      - 0 (adjusted: 769 edges over by 820 tracks)
      - 0
      - 8,351.2
+   * - noc_tile with the registered Y inputs and X credits, ECO on the routed tile, B (:doc:`noc_tile_signoff`)
+     - ECO, GDS, views, sign-off
+     - +18.1
+     - 0
+     - +19.2 (SS), +5.1 (FF)
+     - 0 (adjusted: 623 edges over, all with free tracks)
+     - 0
+     - 8,603.0
+   * - noc_tile as B with port buffers and the scan enable slew repaired, C (:doc:`noc_tile_signoff`)
+     - ECO, GDS, views, sign-off
+     - +15.2
+     - 0
+     - +19.2 (SS), +6.8 (FF)
+     - 0 (adjusted: 540 edges over, all with free tracks)
+     - 0
+     - 8,699.2
    * - noc_row placement with row scan, pitch 199.584 um (:doc:`noc_row_place_scan`)
      - placement
      - -1,144.1
@@ -84,3 +100,27 @@ Runs
      - n/a
      - not routed
      - 22,807 cells of the row's own
+   * - noc_row placement G, west end fence (:doc:`noc_row_place_close`)
+     - placement
+     - -429.8
+     - -9,209.8
+     - -3.3
+     - n/a
+     - not routed
+     - 23,166 cells of the row's own
+   * - noc_row placement K, routed tile views, pin wires unbuffered (:doc:`noc_row_place_close`)
+     - placement
+     - +23.3
+     - 0
+     - +3.5
+     - n/a
+     - not routed
+     - 22,583 cells of the row's own
+   * - noc_row clock tree (H-tree from the centre) and global route (:doc:`noc_row_route`)
+     - global route, gate missed
+     - -133.6
+     - -112,895.1
+     - -61.6 (SS), -85.8 (FF) at tile inputs; +23.4, +6.6 at row registers
+     - 0 (adjusted: 5,898 edges over, all with free tracks)
+     - not routed
+     - 29,421 cells of the row's own

@@ -183,3 +183,6 @@ Not run or not checked
 - The abstract views are still written from the placed database.
 - Sign-off (timing, DRC, LVS) was not run on the routed tile or its GDS.
 - The shift mode was not timed in these sessions.
+
+The ECO stage, the views from the routed tile and the first whole sign-off
+run followed on the next RTL (:doc:`noc_tile_signoff`).

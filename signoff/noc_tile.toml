@@ -1,9 +1,14 @@
 include = ["signoff/noc_tile.limits.toml", "signoff/noc_tile.power.toml"]
 design = "designs/noc_tile.json"
 
+# The tile's build folder, as make's TILE; another is given by -D tile=FOLDER.
+[vars]
+tile = "build/noc_tile"
+
 [files]
-synth = "build/noc_tile/synth.v"
-def = "build/noc_tile/placed.def"
+synth = "$tile/synth.v"
+def = "$tile/final.def"
+gds = "$tile/noc_tile.gds"
 
 [[mode]]
 name = "func"
