@@ -48,7 +48,8 @@ if scan == "scan":
 open(target, "w").write(text)
 PY
 
-cp -r "build/$level/stages" "$work/in/stages"
+# Synthesis leaves its stages beside the netlists of its build folder.
+cp -r "$(dirname "$netlist")/stages" "$work/in/stages"
 liberty=$(printf "'%s', " $(tclsh <<< 'source flow/kit.tcl; puts $kit_libs(SS)'))
 constants=""
 if [ "$scan" = scan ]; then
