@@ -81,19 +81,19 @@ $(TILE)/noc_tile.lef: $(TILE)/noc_tile_SS.lib
 abstract-tile: $(TILE_VIEWS)
 
 # EQUIVALENCE
-# The last netlist of each level against the RTL: the placed tile with its
-# chains, and the row with the tile as a black box, placed where the row flow
-# exists.
-ROW_LAST := $(if $(wildcard flow/row.mk),$(ROW)/placed.def,$(ROW)/synth.v)
+# The last netlist of each level against the RTL, with its chains: the tile
+# after the ECO on its routed database, and the row with the tile as a black
+# box, as far as the row's flow goes in CI (ROW_LAST).
+ROW_LAST ?= $(ROW)/placed.def
 
-equivalence: $(TILE)/placed.def $(ROW_LAST)
-	$(call equivalence,noc_tile,$(TILE)/placed.v,scan)
+equivalence: $(TILE)/final.def $(ROW_LAST)
+	$(call equivalence,noc_tile,$(TILE)/final.v,scan)
 	$(call equivalence,noc_row,$(basename $(ROW_LAST)).v,scan)
 
 # EARLY SIGN-OFF
-early: $(TILE)/placed.def $(ROW_LAST)
+early: $(TILE)/placed.def $(ROW)/placed.def
 	signoff run signoff/noc_tile.toml --early $(TILE)/placed.def --out build/signoff_early_noc_tile
-	signoff run signoff/noc_row.toml --early $(ROW_LAST) --out build/signoff_early_noc_row
+	signoff run signoff/noc_row.toml --early $(ROW)/placed.def --out build/signoff_early_noc_row
 
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: $(TILE)/placed.def $(if $(wildcard flow/row.mk),$(ROW)/placed.def)
@@ -104,8 +104,8 @@ check-floorplan: $(TILE)/placed.def $(if $(wildcard flow/row.mk),$(ROW)/placed.d
 # Sign-off's function group as far as the project has reached it, then the
 # flow at full size through placement at both levels, equivalence, early
 # sign-off and the floorplan check.
-FUNCTION_CHECKS ?= lock,design,bench,mutants
-FLOW_TILE_TARGETS ?= place-tile abstract-tile
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
+FLOW_TILE_TARGETS ?= eco-tile abstract-tile
 FLOW_ROW_TARGETS ?= synth-row place-row
 export FUNCTION_CHECKS FLOW_TILE_TARGETS FLOW_ROW_TARGETS
 

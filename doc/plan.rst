@@ -506,6 +506,49 @@ and the ratio lower. Each 1% of final cell area adds about 0.64 um of height.
 
 We report the measured ratio against 24:1. The outline is final at RTL freeze.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was frozen at the commit named in the section RTL freeze below. The
+routed tile of that RTL (run C of the run record "Tile from placement to
+sign-off") has 8,699.2 um2 of cells, placed in a core of 186.786 x 71.550 um,
+which is 65.1% and above the 62% that the requirements set. The outline that
+62% gives follows from the same core width and the present margins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - core area at 62%, 8,699.2 / 0.62
+     - 14,031 um2
+   * - core height, 14,031 / 186.786 um, in whole 0.27 um rows
+     - 75.33 um (279 rows)
+   * - tile, with the 1.08 um core margin
+     - 187.920 x 76.410 um
+   * - row height, with the 5.472 um of margins above and below the tiles
+     - 81.882 um
+   * - row width, unchanged by the pitch of 199.584 um
+     - 1,645.056 um
+   * - die area
+     - 0.1347 mm2
+   * - aspect ratio
+     - 20.1:1, against about 24:1
+
+The present layout keeps the 71.55 um core, so its tile is 3.1 points over
+the utilization target, and the taller outline above is not built yet. The
+ratio falls short of 24:1 because the depth-6 tile needs more area than the
+plan's estimate at a width that the pitch fixes.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 13313d9 (the Y input register, the registered
+credit inputs and the link-register resets). Later RTL changes need a reason
+from a report, a review finding or a failing test, and each is recorded in
+the design review table or in a run record. Coverage joins the CI test from
+the freeze.
+
 Regions
 ~~~~~~~
 
