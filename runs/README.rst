@@ -124,3 +124,35 @@ Runs
      - 0 (adjusted: 5,898 edges over, all with free tracks)
      - not routed
      - 29,421 cells of the row's own
+   * - noc_tile with M5 pairs every 2.7 um and M3 rail straps, new input budgets (:doc:`noc_tile_ir`)
+     - ECO, GDS, sign-off power and ir
+     - +0.4
+     - 0
+     - +16.6 (SS), +5.5 (FF)
+     - 0 (adjusted: 2,189 edges over, all with free tracks)
+     - 0
+     - 8,544.1
+   * - noc_tile with wider Y and local input budgets, committed grid (:doc:`noc_row_route`)
+     - ECO, GDS, views, sign-off slack
+     - +0.6
+     - 0
+     - +18.3 (SS), +8.2 (FF)
+     - 0
+     - 0
+     - 8,746.4
+   * - noc_row with a BUFx24 tree on wide M6 and a tap for each channel half, on that tile (:doc:`noc_row_route`)
+     - global route, gate missed
+     - -165.0
+     - -87,735.2
+     - -28.4 (SS), -26.0 (FF), tile inputs met
+     - 0 (adjusted: 3,233 edges over, all with free tracks)
+     - not routed
+     - 27,560 cells of the row's own
+   * - noc_row detailed route of an earlier global route on the h4 tile views (:doc:`noc_row_route`)
+     - detailed route, stopped after one round
+     - not extracted
+     - n/a
+     - n/a
+     - 0 (adjusted: 4,116 edges over, all with free tracks)
+     - 183,688
+     - 28,197 cells of the row's own
