@@ -84,7 +84,7 @@ abstract-tile: $(TILE_VIEWS)
 # The last netlist of each level against the RTL, with its chains: the tile
 # after the ECO on its routed database, and the row with the tile as a black
 # box, as far as the row's flow goes in CI (ROW_LAST).
-ROW_LAST ?= $(ROW)/placed.def
+ROW_LAST ?= $(ROW)/routed.def
 
 equivalence: $(TILE)/final.def $(ROW_LAST)
 	$(call equivalence,noc_tile,$(TILE)/final.v,scan)
@@ -106,11 +106,22 @@ check-floorplan: $(TILE)/placed.def $(if $(wildcard flow/row.mk),$(ROW)/placed.d
 # sign-off and the floorplan check.
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 FLOW_TILE_TARGETS ?= eco-tile abstract-tile
-FLOW_ROW_TARGETS ?= synth-row place-row
+FLOW_ROW_TARGETS ?= route-row
 export FUNCTION_CHECKS FLOW_TILE_TARGETS FLOW_ROW_TARGETS
 
 test:
 	scripts/run_checks.sh
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, the whole sign-off run of each
+# level in turn, then the project's own checks on the final netlists.
+.PHONY: signoff
+signoff: handoff-tile figures-tile
+	signoff run signoff/noc_tile.toml --out build/signoff/noc_tile
+	$(MAKE) gds-row
+	signoff run signoff/noc_row.toml --out build/signoff/noc_row
+	$(MAKE) scan-sim xcheck TILE_NETLIST=$(TILE)/final.v ROW_NETLIST=$(ROW)/final.v
+	$(MAKE) flat-timing
 
 # LAYOUT PICTURES
 # The pictures in doc/images are generated here and committed with this rule.
@@ -122,3 +133,4 @@ pictures: $(TILE)/placed.def $(ROW)/placed.def
 
 -include flow/row.mk
 include tb/gate.mk
+include flow/flat.mk

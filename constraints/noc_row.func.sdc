@@ -62,13 +62,23 @@ set_input_delay {*}$ahb_outside -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$ahb_outside -max 900 [get_ports {scan_out[15]}]
 set_output_delay {*}$ahb_outside -min 0 [get_ports {scan_out[15]}]
 
+# Scan data into the tiles, from the scan_in ports and out of the scan_out ports
+# gets no setup check in this mode. With scan_en held at 0 every scan flop loads
+# D, so no scan input reaches a register, which the equivalence proof of the
+# placed row and tile with scan_en at 0 shows. The hops run over a tile (up to
+# 400 um), and shift mode times them at 10 ns. Hold stays checked.
+set_false_path -setup -to [get_pins {u_tile_*/scan_in[*]}]
+set_false_path -setup -to $noc_scan_outputs
+set_false_path -setup -from [get_ports {scan_in[*]}]
+
 # ASYNCHRONOUS RESETS
 # noc_rst_n and hresetn are asynchronous to both clocks and enter through a
 # two-stage synchronizer each. The zero input delay only names the clock that
-# samples each one. The path to the first stage is bounded to one noc_clk
+# samples each one, and it has no reference pin, because the bound below leaves
+# out clock latency. The path to the first stage is bounded to one noc_clk
 # period and has no hold check, since the synchronizer resolves the timing.
-set_input_delay {*}$noc_outside 0 [get_ports noc_rst_n]
-set_input_delay {*}$ahb_outside 0 [get_ports hresetn]
+set_input_delay -clock noc_clk 0 [get_ports noc_rst_n]
+set_input_delay -clock hclk 0 [get_ports hresetn]
 set_max_delay 709 -ignore_clock_latency -from [get_ports {noc_rst_n hresetn}]
 set_false_path -hold -from [get_ports {noc_rst_n hresetn}]
 

@@ -42,8 +42,8 @@ set_output_delay {*}$ahb_outside -min 0 $ahb_outputs
 # As in functional mode: each reset enters through its own synchronizer, and
 # its path there is bounded to 709 ps with no hold check. The zero input delay
 # only names the clock that samples each one.
-set_input_delay {*}$noc_outside 0 [get_ports noc_rst_n]
-set_input_delay {*}$ahb_outside 0 [get_ports hresetn]
+set_input_delay -clock noc_clk 0 [get_ports noc_rst_n]
+set_input_delay -clock hclk 0 [get_ports hresetn]
 set_max_delay 709 -ignore_clock_latency -from [get_ports {noc_rst_n hresetn}]
 set_false_path -hold -from [get_ports {noc_rst_n hresetn}]
 

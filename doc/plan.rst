@@ -510,9 +510,9 @@ Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
 The RTL was frozen at the commit named in the section RTL freeze below. The
-routed tile of that RTL (run C of the run record "Tile from placement to
-sign-off") has 8,699.2 um2 of cells, placed in a core of 186.786 x 71.550 um,
-which is 65.1% and above the 62% that the requirements set. The outline that
+routed tile of that RTL, with the denser grid of the run record "Tile static
+IR drop", has 8,544.1 um2 of cells in a core of 186.786 x 71.550 um, which is
+63.9% and above the 62% that the requirements set. The outline that
 62% gives follows from the same core width and the present margins:
 
 .. list-table::
@@ -520,22 +520,22 @@ which is 65.1% and above the 62% that the requirements set. The outline that
 
    * - quantity
      - value
-   * - core area at 62%, 8,699.2 / 0.62
-     - 14,031 um2
-   * - core height, 14,031 / 186.786 um, in whole 0.27 um rows
-     - 75.33 um (279 rows)
+   * - core area at 62%, 8,544.1 / 0.62
+     - 13,781 um2
+   * - core height, 13,781 / 186.786 um, in whole 0.27 um rows
+     - 73.98 um (274 rows)
    * - tile, with the 1.08 um core margin
-     - 187.920 x 76.410 um
+     - 187.920 x 75.060 um
    * - row height, with the 5.472 um of margins above and below the tiles
-     - 81.882 um
+     - 80.532 um
    * - row width, unchanged by the pitch of 199.584 um
      - 1,645.056 um
    * - die area
-     - 0.1347 mm2
+     - 0.1325 mm2
    * - aspect ratio
-     - 20.1:1, against about 24:1
+     - 20.4:1, against about 24:1
 
-The present layout keeps the 71.55 um core, so its tile is 3.1 points over
+The present layout keeps the 71.55 um core, so its tile is 1.9 points over
 the utilization target, and the taller outline above is not built yet. The
 ratio falls short of 24:1 because the depth-6 tile needs more area than the
 plan's estimate at a width that the pitch fixes.

@@ -1,4 +1,4 @@
-.PHONY: floorplan-row pdn-row scan-row place-row ir-row ir-tile power-sources
+.PHONY: floorplan-row pdn-row scan-row place-row cts-row route-row eco-row gds-row picture-row ir-row ir-tile power-sources
 
 # ROW LAYOUT THROUGH PLACEMENT
 # One session a stage, each from the checkpoint of the one before, rerun when the
@@ -7,13 +7,13 @@ ROW_TILE_VIEWS := $(TILE)/noc_tile.lef $(TILE)/noc_tile_SS.lib
 ROW_COMMON := flow/load.tcl flow/kit.tcl flow/tile_config.tcl flow/row_setup.tcl \
   constraints/noc_row.func.sdc $(ROW_TILE_VIEWS) $(wildcard $(FLOW_HOOKS)/row_*.tcl) "$(TOOL_VERSIONS)"
 
-# $(call row_stage,STAGE,INPUT,OUTPUT)
+# $(call row_stage,STAGE,INPUT,OUTPUT,MORE)
 define row_stage
-$(ROW)/stamp.row_$(1): $(ROW)/$(2) $(ROW_TILE_VIEWS) FORCE
-	@flow/stamp.sh $$@ $(ROW)/$(2) flow/row_$(1).tcl $(ROW_COMMON)
+$(ROW)/stamp.row_$(1): $(ROW)/$(2) $(ROW_TILE_VIEWS) $(4) FORCE
+	@flow/stamp.sh $$@ $(ROW)/$(2) flow/row_$(1).tcl $(ROW_COMMON) $(4)
 
 $(ROW)/$(3): $(ROW)/stamp.row_$(1)
-	$$(call layout,$(ROW),flow/row_$(1).tcl,$(ROW)/$(1).log)
+	FLOW_TILE=$(TILE) $$(call layout,$(ROW),flow/row_$(1).tcl,$(ROW)/$(1).log)
 endef
 
 $(eval $(call row_stage,floorplan,synth.v,floorplan.odb))
@@ -29,6 +29,43 @@ floorplan-row: $(ROW)/floorplan.odb
 pdn-row: $(ROW)/pdn.odb
 scan-row: $(ROW)/stitched.odb
 place-row: $(ROW)/placed.def
+
+# ROW LAYOUT AFTER PLACEMENT
+# Clock tree with repair at SS and FF, global route with repair and a gate on
+# overflow and slack, detailed route, and an ECO on the routed row that repairs
+# setup and hold on extracted wires, routes the changed nets again and places
+# the fillers. These stages also read the tile's fast view.
+ROW_FAST_VIEW := $(TILE)/noc_tile_FF.lib
+
+$(eval $(call row_stage,cts,placed.odb,cts.odb,$(ROW_FAST_VIEW)))
+$(eval $(call row_stage,groute,cts.odb,grouted.odb,$(ROW_FAST_VIEW)))
+$(eval $(call row_stage,droute,grouted.odb,routed.odb,$(ROW_FAST_VIEW)))
+$(eval $(call row_stage,eco,routed.odb,final.odb,$(ROW_FAST_VIEW) $(wildcard signoff/pending)))
+
+$(ROW)/routed.spef $(ROW)/routed.def $(ROW)/routed.v: $(ROW)/routed.odb ;
+$(ROW)/final.def $(ROW)/final.v $(ROW)/final.sdc $(ROW)/final.spef: $(ROW)/final.odb
+
+cts-row: $(ROW)/cts.odb
+route-row: $(ROW)/routed.odb
+eco-row: $(ROW)/final.def
+
+# GDS
+# The final DEF with the kit's cell layouts and the tile's GDS merged in, by
+# KLayout.
+$(ROW)/stamp.row_gds: $(ROW)/final.def $(TILE)/noc_tile.gds FORCE
+	@flow/stamp.sh $@ $(ROW)/final.def $(TILE)/noc_tile.lef $(TILE)/noc_tile.gds flow/row_gds.py
+
+$(ROW)/noc_row.gds: $(ROW)/stamp.row_gds
+	klayout -zz -r flow/row_gds.py -rd def=$(ROW)/final.def -rd tile_lef=$(TILE)/noc_tile.lef \
+	  -rd tile_gds=$(TILE)/noc_tile.gds -rd gds=$@ 2>&1 | tee $(ROW)/gds.log
+
+gds-row: $(ROW)/noc_row.gds
+
+# The routed row for the README, cells and tiles only.
+picture-row: $(ROW)/final.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ROW)/final.def PICTURE_MACRO_LEF=$(TILE)/noc_tile.lef \
+	  PICTURE_OUT=doc/images/noc_row_routed.png PICTURE_WIDTH=1600 \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
 
 # EARLY IR DROP
 # Static drop per rail at an estimated 1.5 W/mm2 over the die, drawn by the placed

@@ -146,22 +146,18 @@ set_io_pin_constraint -pin_names $west_pins -region left:*
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
 
 # LINK AND CONFIGURATION FENCES
-# Beside each tile edge a 3.5 um strip holds the link registers of that port. Two
-# short boxes are cut out of it at the pins that leave no time for wire: the X credit
-# inputs, whose second credit stage must sit at them, and on the west edge the reset
-# and cfg_ pins, whose last cfg_pipe stage must sit at them. Intermediate cfg_pipe
-# stages go into the top of the middle lane of a channel, or of a lane of 8 um or
-# more in the west end region. Every cfg box is sized to be 30% full of flops, to
-# leave room for the repair cells that join it. The legalizer keeps other cells out
-# of the fences, which leaves the rest of each middle lane, the bands above and below
-# the tiles and the rest of the end regions free for scan and clock buffers.
+# Beside each tile edge a 3.5 um strip holds the link registers of that port (and,
+# on the west edge, the tile's last cfg_pipe stage). Intermediate cfg_pipe stages go
+# into the top of the middle lane of a channel, or of a lane of 8 um or more in the
+# west end region. Repair buffers join the fence of their driver, so a cfg strip is
+# sized to be 30% full of flops. The legalizer keeps other cells out of the strips,
+# which leaves the rest of each middle lane, the bands above and below the tiles and
+# the rest of the end regions free for scan and clock buffers.
 set strip_width 3.5
 set cfg_width_west 8.0
 set cfg_density 0.3
-set box_margin 1.08             ;# 4 rows beyond the pins at each end
 set bottom [lindex $tile_boxes 0 1]
 set top [lindex $tile_boxes 0 3]
-set row_height [microns [[[lindex [$block getRows] 0] getBBox] getDY]]
 set members {}
 
 proc collect {strip patterns} {
@@ -196,39 +192,45 @@ foreach link $links {
     set to_strip tile${to}_$to_port
     set name u_link_${from}to${to}
     set sent [collect $from_strip [list *${name}?flit_stage1* *${name}?valid_stage1*]]
-    incr sent [collect ${from_strip}_credit [list *${name}?credit_stage2*]]
     set received [collect $to_strip [list *${name}?flit_stage2* *${name}?valid_stage2* *${name}?credit_stage1*]]
-    puts [format "%-12s %3d flops beside %-10s %3d beside %s" $name $sent $from_strip $received $to_strip]
-    if {$sent != 140 || $received != 140} {
-      error "$name: expected 140 registers on each side"
+    puts [format "%-12s %3d flops in %-10s %3d in %s" $name $sent $from_strip $received $to_strip]
+    if {$sent != 137 || $received != 140} {
+      error "$name: expected 137 registers beside the sender and 140 beside the receiver"
     }
     incr link_flops [expr {$sent + $received}]
   }
 }
 puts "link flops fenced: $link_flops"
 
-# cfg_pipe stages 1 to 3 of each slot are spread evenly between the crossing in the
-# west end region and the slot's west edge: stage k goes to the cfg box (cfg_j, in
-# the lane west of slot j) nearest to k quarters of that distance. Stage 4 sits
-# beside its own tile's cfg_ pins.
-set cfg_start [expr {[lindex $tile_boxes 0 0] / 2}]
+# cfg_pipe stages 1 to 3 of each slot, by the strip cfg_j (west of slot j) they sit in.
+# The stages follow the distance to the tile, with no hop over two tiles and at most
+# three stages in a channel. Stage 4 sits beside its own tile.
+set cfg_strips {
+  0 {0 0 0}
+  1 {0 0 0}
+  2 {0 0 0}
+  3 {0 0 1}
+  4 {0 1 3}
+  5 {1 2 4}
+  6 {2 3 5}
+  7 {2 4 6}
+}
 set cfg_pattern {*u_cfg_pipe_%d?stage%d*}
-for {set slot 0} {$slot < $slots} {incr slot} {
-  set reach [expr {[lindex $tile_boxes $slot 0] - $cfg_start}]
-  foreach stage {1 2 3} {
-    set target [expr {$cfg_start + $stage * $reach / 4.0}]
-    set strip 0
-    for {set lane 0} {$lane <= $slot} {incr lane} {
-      if {abs([lindex $tile_boxes $lane 0] - $target) < abs([lindex $tile_boxes $strip 0] - $target)} {
-        set strip $lane
-      }
-    }
+dict for {slot strips} $cfg_strips {
+  foreach strip $strips stage {1 2 3} {
     set count [collect cfg_$strip [list [format $cfg_pattern $slot $stage]]]
     puts "u_cfg_pipe_$slot stage $stage: $count flops in cfg_$strip"
   }
-  set count [collect tile${slot}_west_cfg [list [format $cfg_pattern $slot 4]]]
-  puts "u_cfg_pipe_$slot stage 4: $count flops beside the cfg_ pins of tile $slot"
+  set count [collect tile${slot}_west [list [format $cfg_pattern $slot 4]]]
+  puts "u_cfg_pipe_$slot stage 4: $count flops in tile${slot}_west"
 }
+
+# The register slave, the crossing and the reset synchronizers stay in the west end
+# region, beside the AHB and reset pins. Left free, the placer pulled the noc_clk
+# shadows up to 850 um east towards the cfg_pipe stages, away from the hclk
+# snapshot that they capture within 709 ps.
+set count [collect west_end {u_cfg_cdc.* u_ahb_regs.* u_reset_sync_*}]
+puts "west end flops: $count"
 
 # The kit's flops have only QN, so synthesis puts an inverter on one side of most
 # registers, and a small gate holds the reset of each valid bit. The inverter on a
@@ -278,108 +280,119 @@ foreach {pin side most} {QN load 1 D driver 3} {
 }
 puts "inverters and gates fenced with their registers: $attached"
 
-proc cell_area {name} {
-  set area 0.0
-  if {[dict exists $::members $name]} {
-    foreach inst [dict get $::members $name] {
-      set area [expr {$area + [microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]}]
+# The logic in front of the west end registers joins their fence when it feeds
+# nothing else. Left free, the shadows' capture enable and input muxes were placed
+# 200 um east in channel 0/1, beside the cfg_pipe stages that the shadows feed,
+# and the enable crossed the tile twice.
+set west_cone {}
+set frontier {}
+foreach inst [dict get $members west_end] {
+  if {[[$inst getMaster] isSequential]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+        lappend frontier $iterm
+      }
     }
   }
-  return $area
 }
+while {[llength $frontier]} {
+  set iterm [lindex $frontier end]
+  set frontier [lrange $frontier 0 end-1]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach other [$net getITerms] {
+    set cell [$other getInst]
+    if {![$other isOutputSignal] || [dict exists $west_cone [$cell getName]] || [dict exists $fenced [$cell getName]] ||
+        [[$cell getMaster] isSequential] || [[$cell getMaster] isBlock]} {
+      continue
+    }
+    dict set west_cone [$cell getName] $cell
+    foreach input [$cell getITerms] {
+      if {[$input isInputSignal]} {
+        lappend frontier $input
+      }
+    }
+  }
+}
+set changed 1
+while {$changed} {
+  set changed 0
+  dict for {name cell} $west_cone {
+    foreach output [$cell getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set net [$output getNet]
+      set shared [llength [$net getBTerms]]
+      foreach load [$net getITerms] {
+        set load_name [[$load getInst] getName]
+        if {$load ne $output && ![dict exists $west_cone $load_name] &&
+            !([dict exists $fenced $load_name] && [dict get $fenced $load_name] eq "west_end")} {
+          set shared 1
+        }
+      }
+      if {$shared} {
+        dict unset west_cone $name
+        set changed 1
+        break
+      }
+    }
+  }
+}
+dict for {name cell} $west_cone {
+  dict set fenced $name west_end
+  dict lappend members west_end $cell
+}
+puts "logic in front of the west end registers fenced with them: [dict size $west_cone]"
 
-# $boxes is a list of {x0 y0 x1 y1} in um.
-proc make_region {name boxes} {
+proc make_region {name x0 y0 x1 y1} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set region [odb::dbRegion_create [ord::get_db_block] $name]
-  set box_area 0.0
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-    set box_area [expr {$box_area + ($x1 - $x0) * ($y1 - $y0)}]
-  }
-  set cells [expr {[dict exists $::members $name] ? [dict get $::members $name] : {}}]
-  foreach inst $cells {
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set area 0.0
+  foreach inst [dict get $::members $name] {
     $region addInst $inst
+    set area [expr {$area + [microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]}]
   }
-  lassign [lindex $boxes 0] x0 y0 x1 y1
-  puts [format "region %-17s x %8.3f .. %8.3f  y %6.3f .. %6.3f  %d boxes  %4d cells  %3.0f%% full" $name $x0 $x1 \
-    $y0 [lindex $boxes end 3] [llength $boxes] [llength $cells] [expr {100 * [cell_area $name] / $box_area}]]
+  puts [format "region %-10s x %8.3f .. %8.3f  y %6.3f .. %6.3f  %4d cells  %3.0f%% full" $name $x0 $x1 $y0 $y1 \
+    [llength [dict get $::members $name]] [expr {100 * $area / (($x1 - $x0) * ($y1 - $y0))}]]
   return $region
 }
 
-# Rows spanned by a tile's pins that match any of the patterns, with a margin, in um.
-proc pin_rows {slot patterns} {
-  set low {}
-  set high {}
-  foreach iterm [[lindex [tiles] $slot] getITerms] {
-    set pin [[$iterm getMTerm] getName]
-    set matched 0
-    foreach pattern $patterns {
-      if {[string match $pattern $pin]} {
-        set matched 1
-      }
-    }
-    if {!$matched} {
-      continue
-    }
-    set box [$iterm getBBox]
-    set low [expr {$low eq {} ? [$box yMin] : min($low, [$box yMin])}]
-    set high [expr {$high eq {} ? [$box yMax] : max($high, [$box yMax])}]
+proc cfg_height {name width} {
+  set area 0.0
+  foreach inst [dict get $::members $name] {
+    set area [expr {$area + [microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]}]
   }
-  set low [expr {floor(([microns $low] - $::box_margin) / $::row_height) * $::row_height}]
-  set high [expr {ceil(([microns $high] + $::box_margin) / $::row_height) * $::row_height}]
-  list [expr {max($low, $::bottom)}] [expr {min($high, $::top)}]
-}
-
-# A strip from x0 to x1, with the boxes of the named fences cut out of its height.
-proc strip_with_cuts {strip x0 x1 cuts} {
-  set boxes {}
-  set from $::bottom
-  foreach cut [lsort -real -index 1 $cuts] {
-    lassign $cut name low high
-    make_region ${strip}_$name [list [list $x0 $low $x1 $high]]
-    if {$low > $from} {
-      lappend boxes [list $x0 $from $x1 $low]
-    }
-    set from $high
-  }
-  if {$from < $::top} {
-    lappend boxes [list $x0 $from $x1 $::top]
-  }
-  make_region $strip $boxes
+  return [expr {$area / $::cfg_density / $width}]
 }
 
 for {set slot 0} {$slot <= $slots} {incr slot} {
   set left [expr {$slot == 0 ? $core_inset : [lindex $tile_boxes [expr {$slot - 1}] 2] + $row_halo}]
   set right [expr {$slot == $slots ? $die_width - $core_inset : [lindex $tile_boxes $slot 0] - $row_halo}]
   if {$slot > 0} {
-    set east_tile [expr {$slot - 1}]
-    set cuts {}
-    if {[dict exists $members tile${east_tile}_east_credit]} {
-      lappend cuts [list credit {*}[pin_rows $east_tile {east_in_credit*}]]
-    }
-    strip_with_cuts tile${east_tile}_east $left [expr {$left + $strip_width}] $cuts
+    make_region tile[expr {$slot - 1}]_east $left $bottom [expr {$left + $strip_width}] $top
     set left [expr {$left + $strip_width}]
   }
   if {$slot < $slots} {
-    set cuts [list [list cfg {*}[pin_rows $slot {noc_rst_n cfg_*}]]]
-    if {[dict exists $members tile${slot}_west_credit]} {
-      lappend cuts [list credit {*}[pin_rows $slot {west_in_credit*}]]
-    }
-    strip_with_cuts tile${slot}_west [expr {$right - $strip_width}] $right $cuts
+    make_region tile${slot}_west [expr {$right - $strip_width}] $bottom $right $top
     set right [expr {$right - $strip_width}]
     if {[dict exists $members cfg_$slot]} {
       if {$slot == 0} {
-        set width [expr {max($cfg_width_west, [cell_area cfg_0] / $cfg_density / ($top - $bottom))}]
+        set width [expr {max($cfg_width_west, [cfg_height cfg_0 1.0] / ($top - $bottom))}]
         set left [expr {$right - $width}]
       }
-      set height [expr {[cell_area cfg_$slot] / $cfg_density / ($right - $left)}]
-      make_region cfg_$slot [list [list $left [expr {max($bottom, $top - $height)}] $right $top]]
+      make_region cfg_$slot $left [expr {max($bottom, $top - [cfg_height cfg_$slot [expr {$right - $left}]])}] $right $top
     }
   }
 }
+
+# A lane of 4 um along the west edge stays free for the port buffers.
+set cfg_west [lindex [[$block findRegion cfg_0] getBoundaries] 0]
+make_region west_end [expr {$core_inset + 4.0}] $bottom [microns [$cfg_west xMin]] $top
 
 # CLOCK DRIVER RESERVE
 # The noc_clk tree will be driven from channel 3/4, next to the tile clock pins in the

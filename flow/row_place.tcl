@@ -11,6 +11,49 @@ stage_hook row_place
 global_placement -timing_driven -skip_initial_place -keep_resize_below_overflow 0 -density 0.6 -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 
+# LAST CFG_PIPE STAGE AT THE TILE PINS
+# The tile takes its cfg_ and noc_rst_n inputs about 130 ps after the clock. The
+# placer left the last stage up to 51 um from its pin in the full-height strip,
+# drawn by the link resets that the same register drives. Each such register, and
+# the inverter between it and the pin, is moved level with the pin within its strip.
+set moved 0
+foreach tile [tiles] {
+  foreach iterm [$tile getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal] || ![regexp {^(cfg_|noc_rst_n)} $pin] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set chain {}
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 2 && $net ne "NULL"} {incr depth} {
+      set driver NULL
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq "NULL" || [$driver getRegion] eq "NULL"} {
+        break
+      }
+      lappend chain $driver
+      if {[[$driver getMaster] isSequential]} {
+        break
+      }
+      set input [$driver findITerm A]
+      set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    }
+    if {![llength $chain] || ![[[lindex $chain end] getMaster] isSequential]} {
+      continue
+    }
+    set y [expr {[[$iterm getBBox] yCenter] - [[[lindex $chain end] getMaster] getHeight] / 2}]
+    foreach cell $chain {
+      $cell setLocation [lindex [$cell getLocation] 0] $y
+    }
+    incr moved
+  }
+}
+puts "tile cfg_ and reset pins with their last stage moved level: $moved"
+
 # LONG NETS
 # A net that spans more than a channel crosses a tile, where only M6 and M7 are
 # free. Give it those layers so that repair sizes its driver for the real wire.
@@ -107,48 +150,25 @@ foreach net [[ord::get_db_block] getNets] {
 global_connect
 puts "nets with far loads behind a buffer: $isolated"
 
-# Repair buffers placed within a channel of their driver's fence join that fence, so
-# that the legalizer keeps them beside it. Repeaters over a tile stay free and go to
-# the nearest room in a channel.
-proc join_driver_fences {} {
-  set block [ord::get_db_block]
-  set reach [expr {15 * [$block getDbUnitsPerMicron]}]
-  set joined 0
-  set changed 1
-  while {$changed} {
-    set changed 0
-    foreach inst [$block getInsts] {
-      if {[$inst getRegion] ne "NULL" || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-        continue
-      }
-      set input [$inst findITerm A]
-      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-        continue
-      }
-      set region NULL
-      foreach iterm [[$input getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set region [[$iterm getInst] getRegion]
-        }
-      }
-      if {$region eq "NULL"} {
-        continue
-      }
-      set box [$inst getBBox]
-      foreach fence [$region getBoundaries] {
-        set dx [expr {max(0, [$fence xMin] - [$box xMax], [$box xMin] - [$fence xMax])}]
-        set dy [expr {max(0, [$fence yMin] - [$box yMax], [$box yMin] - [$fence yMax])}]
-        if {$dx + $dy <= $reach} {
-          $region addInst $inst
-          incr joined
-          set changed 1
-          break
-        }
-      }
-    }
+# PIN WIRES
+# A net from a tile pin straight to the row port above or below it stays as it
+# is. The margins hold no rows, so a buffer there would be legalized into a
+# channel up to 94 um away and the wire would run there and back.
+set pin_wires 0
+foreach net [[ord::get_db_block] getNets] {
+  set iterms [$net getITerms]
+  set bterms [$net getBTerms]
+  if {[llength $bterms] != 1 || [llength $iterms] != 1 || ![[[[lindex $iterms 0] getInst] getMaster] isBlock]} {
+    continue
   }
-  puts "repair cells joined to their driver's fence: $joined"
+  set port_x [[[lindex $bterms 0] getBBox] xCenter]
+  set pin_x [[[lindex $iterms 0] getBBox] xCenter]
+  if {abs($port_x - $pin_x) < [[ord::get_db_block] getDbUnitsPerMicron]} {
+    $net setDoNotTouch 1
+    incr pin_wires
+  }
 }
+puts "tile pins wired straight to row ports: $pin_wires"
 
 # REPAIR AND LEGALIZE
 # A wire may cross one tile unbuffered but not two, because repeaters can stand only
@@ -186,28 +206,7 @@ detailed_placement -report_file_name $build/place_failures.txt
 optimize_mirroring
 check_placement -verbose
 
-# FENCES
-# Every fenced register must have stayed inside its strip through legalization.
-set strayed 0
-foreach region [[ord::get_db_block] getRegions] {
-  foreach inst [$region getRegionInsts] {
-    set inst_box [$inst getBBox]
-    set inside 0
-    foreach box [$region getBoundaries] {
-      if {[$inst_box xMin] >= [$box xMin] && [$inst_box xMax] <= [$box xMax] &&
-          [$inst_box yMin] >= [$box yMin] && [$inst_box yMax] <= [$box yMax]} {
-        set inside 1
-      }
-    }
-    if {!$inside} {
-      incr strayed
-    }
-  }
-}
-puts "fenced registers outside their strip: $strayed"
-if {$strayed > 0} {
-  error "$strayed fenced registers left their strip"
-}
+check_fences
 
 # REPORTS
 estimate_parasitics -placement

@@ -1,7 +1,7 @@
 source flow/load.tcl
 
 # TILE VIEWS
-set tile_views build/noc_tile
+set tile_views [expr {[info exists ::env(FLOW_TILE)] ? $::env(FLOW_TILE) : "build/noc_tile"}]
 read_lef $tile_views/noc_tile.lef
 if {[file exists $tile_views/noc_tile_$corner.lib]} {
   read_liberty $tile_views/noc_tile_$corner.lib
@@ -26,6 +26,9 @@ proc tiles {} {
 # The row's two reset inputs are asynchronous. The constraints bound them from the
 # port to the first synchronizer stage by set_max_delay, which check_setup does not
 # count as an input delay, so those two ports and their first stages are let through.
+# Input ports that drive nothing (the AHB write data bits above the widest
+# register) count as unconstrained endpoints once their delay has a reference
+# pin, and are let through too.
 set row_async_inputs {noc_rst_n hresetn}
 set row_async_endpoints {*u_reset_sync_*stage1*/D}
 
@@ -42,6 +45,10 @@ proc row_checks {stage} {
     foreach line [lrange $lines 1 end] {
       set item [string trim $line]
       set allowed [expr {$item in $::row_async_inputs}]
+      set port [[ord::get_db_block] findBTerm $item]
+      if {$port ne "NULL" && [$port getNet] ne "NULL" && ![llength [[$port getNet] getITerms]]} {
+        set allowed 1
+      }
       foreach pattern $::row_async_endpoints {
         if {[string match $pattern $item]} {
           set allowed 1
@@ -59,4 +66,243 @@ proc row_checks {stage} {
     puts $text
     error "$stage: [join $problems {; }]"
   }
+}
+
+# Repair buffers placed within a channel of their driver's fence join that fence, so
+# that the legalizer keeps them beside it. A buffer driven by a tile pin joins the
+# fence of its loads where they share one. Repeaters over a tile stay free and go to
+# the nearest room in a channel.
+proc fence_sites {region} {
+  set free 0
+  foreach box [$region getBoundaries] {
+    foreach row [[ord::get_db_block] getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box yMin] >= [$box yMin] && [$row_box yMax] <= [$box yMax]} {
+        set left [expr {max([$row_box xMin], [$box xMin])}]
+        set right [expr {min([$row_box xMax], [$box xMax])}]
+        if {$right > $left} {
+          incr free [expr {($right - $left) / [$row getSpacing]}]
+        }
+      }
+    }
+  }
+  set used 0
+  foreach inst [$region getRegionInsts] {
+    incr used [expr {[[$inst getMaster] getWidth] / [[[$inst getMaster] getSite] getWidth]}]
+  }
+  return [list $used $free]
+}
+
+# A fence takes repair cells only up to 95% of its sites, because the strips
+# hold two scan flops side by side and a fuller one no longer legalizes. The
+# rest stay free and go to the nearest room outside.
+proc join_driver_fences {} {
+  set block [ord::get_db_block]
+  set reach [expr {15 * [$block getDbUnitsPerMicron]}]
+  set joined 0
+  set full 0
+  set fill {}
+  foreach region [$block getRegions] {
+    dict set fill [$region getName] [fence_sites $region]
+  }
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {[$inst getRegion] ne "NULL" || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set input [$inst findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        continue
+      }
+      set region NULL
+      set load_regions {}
+      foreach iterm [[$input getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set region [[$iterm getInst] getRegion]
+        }
+      }
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        foreach iterm [[$output getNet] getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend load_regions [[$iterm getInst] getRegion]
+          }
+        }
+      }
+      if {$region eq "NULL" && [llength [lsort -unique $load_regions]] == 1} {
+        set region [lindex $load_regions 0]
+      }
+      if {$region eq "NULL"} {
+        continue
+      }
+      set box [$inst getBBox]
+      lassign [dict get $fill [$region getName]] used free
+      set width [expr {[[$inst getMaster] getWidth] / [[[$inst getMaster] getSite] getWidth]}]
+      foreach fence [$region getBoundaries] {
+        set dx [expr {max(0, [$fence xMin] - [$box xMax], [$box xMin] - [$fence xMax])}]
+        set dy [expr {max(0, [$fence yMin] - [$box yMax], [$box yMin] - [$fence yMax])}]
+        if {$dx + $dy <= $reach} {
+          if {$used + $width > 0.95 * $free} {
+            incr full
+            break
+          }
+          $region addInst $inst
+          dict set fill [$region getName] [list [expr {$used + $width}] $free]
+          incr joined
+          set changed 1
+          break
+        }
+      }
+    }
+  }
+  puts "repair cells joined to their driver's fence: $joined, left out of full fences: $full"
+}
+
+# Every fenced cell must stay inside its strip through each legalization.
+proc check_fences {} {
+  set strayed 0
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach inst [$region getRegionInsts] {
+      set inst_box [$inst getBBox]
+      set inside 0
+      foreach box [$region getBoundaries] {
+        if {[$inst_box xMin] >= [$box xMin] && [$inst_box xMax] <= [$box xMax] &&
+            [$inst_box yMin] >= [$box yMin] && [$inst_box yMax] <= [$box yMax]} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        incr strayed
+      }
+    }
+  }
+  puts "fenced cells outside their strip: $strayed"
+  if {$strayed > 0} {
+    error "$strayed fenced cells left their strip"
+  }
+}
+
+
+# CORNERS
+# Stages from the clock tree on time setup at SS and hold at SS and FF, each scene
+# with the tile's own view of that corner.
+proc load_fast_corner {} {
+  foreach lib $::kit_libs(FF) {
+    read_liberty $lib
+  }
+  read_liberty $::tile_views/noc_tile_FF.lib
+  define_scene SS -liberty [concat $::kit_libs(SS) [list $::tile_views/noc_tile_SS.lib]]
+  define_scene FF -liberty [concat $::kit_libs(FF) [list $::tile_views/noc_tile_FF.lib]]
+}
+
+# STAGE FIGURES
+proc row_figures {mode} {
+  set lines {}
+  foreach scene {SS FF} {
+    lappend lines [format "%-5s %s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" $mode $scene \
+      [worst_slack -max -corner $scene] [total_negative_slack -max -corner $scene] \
+      [worst_slack -min -corner $scene] [total_negative_slack -min -corner $scene]]
+  }
+  return $lines
+}
+
+proc row_cells {} {
+  set counts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE" && ![regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+      dict incr counts [lindex [split [$master getName] _] end]
+    }
+  }
+  set total [tcl::mathop::+ {*}[dict values $counts]]
+  set lines [list [format "cells (tiles, taps and fillers apart) %d" $total]]
+  dict for {flavour count} $counts {
+    lappend lines [format "  %-4s %8d  %5.1f%%" $flavour $count [expr {100.0 * $count / $total}]]
+  }
+  return $lines
+}
+
+proc clock_reports {stage} {
+  set prefix $::build/$stage
+  report_clock_skew -setup -corner SS -digits 1 > ${prefix}_skew.txt
+  report_clock_skew -setup -corner SS -include_internal_latency -digits 1 >> ${prefix}_skew.txt
+  report_clock_skew -hold -corner FF -include_internal_latency -digits 1 >> ${prefix}_skew.txt
+  report_clock_latency -corner SS -digits 1 > ${prefix}_latency.txt
+  report_clock_latency -corner SS -include_internal_latency -digits 1 >> ${prefix}_latency.txt
+  foreach tile [tiles] {
+    report_arrival -scene SS -digits 1 [$tile getName]/noc_clk >> ${prefix}_latency.txt
+  }
+}
+
+proc write_summary {file lines} {
+  set channel [open $file w]
+  puts $channel [join $lines \n]
+  close $channel
+  puts [join $lines \n]
+}
+
+# Shift mode is read over the functional constraints at the end of a stage, once
+# the database is written. It redefines every clock, port delay and case value.
+proc shift_figures {} {
+  set ::clock_tree_built 1
+  read_sdc constraints/noc_row.shift.sdc
+  set_propagated_clock [all_clocks]
+  return [row_figures shift]
+}
+
+# The tile's own clock insertion delay at a 20 ps slew on its clock pin, from the
+# max_clock_tree_path arc of the loaded view.
+proc tile_insertion_delay {} {
+  set channel [open $::tile_views/noc_tile_$::corner.lib]
+  set text [read $channel]
+  close $channel
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template values]} {
+    return 0.0
+  }
+  set at [string first "lu_table_template($template)" $text]
+  regexp -start $at {index_1\("([^"]*)"\)} $text -> slews
+  set best 0
+  set slews [split $slews ,]
+  for {set index 1} {$index < [llength $slews]} {incr index} {
+    if {abs([lindex $slews $index] - 20) < abs([lindex $slews $best] - 20)} {
+      set best $index
+    }
+  }
+  return [lindex [split $values ,] $best]
+}
+
+# Worst hold slack at the row's own registers and output ports. The tile pins
+# wired straight to row ports are left out, because the row cannot pad them.
+proc row_hold_slack {scene} {
+  set ends [concat [all_registers -data_pins] [all_outputs]]
+  with_output_to_variable text [list report_checks -path_delay min -corner $scene -to $ends -format end -digits 3]
+  set worst {}
+  foreach {match slack} [regexp -all -inline {([-\d.]+) \((?:VIOLATED|MET)\)} $text] {
+    if {$worst eq {} || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq {}} {
+    error "no hold path ends at the row's registers or outputs"
+  }
+  return $worst
+}
+
+# PENDING LIST
+# True when signoff/pending has a row for the row's CHECK (setup, hold or routing).
+proc pending_for {check} {
+  if {![file exists signoff/pending]} {
+    return 0
+  }
+  set channel [open signoff/pending]
+  set text [read $channel]
+  close $channel
+  foreach line [split $text \n] {
+    if {[regexp "^noc_row:(slack:${check}|${check})\\S*\\s" "$line "]} {
+      return 1
+    }
+  }
+  return 0
 }

@@ -148,6 +148,14 @@ Runs
      - 0 (adjusted: 3,233 edges over, all with free tracks)
      - not routed
      - 27,560 cells of the row's own
+   * - noc_row as above, M6 and M7 at 0.5 and no repair on the global routes (:doc:`noc_row_route`)
+     - detailed route, extracted
+     - -42.5
+     - -28,280.9
+     - -37.8 (SS), -41.0 (FF)
+     - 0 (adjusted: 55,618 edges over, all with free tracks)
+     - 0
+     - 22,686 cells of the row's own
    * - noc_row detailed route of an earlier global route on the h4 tile views (:doc:`noc_row_route`)
      - detailed route, stopped after one round
      - not extracted

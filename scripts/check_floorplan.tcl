@@ -217,7 +217,7 @@ if {$level eq "tile"} {
   if {![file exists $row_def]} {
     check row_def 0 "no placed row at $row_def"
   } else {
-    read_lef build/noc_tile/noc_tile.lef
+    read_lef [expr {[info exists ::env(TILE_LEF)] ? $::env(TILE_LEF) : "build/noc_tile/noc_tile.lef"}]
     read_def $row_def
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]

@@ -1,9 +1,16 @@
 include = ["signoff/noc_row.limits.toml", "signoff/noc_row.power.toml"]
 design = "design.json"
 
+# The build folders of the row and the tile, as make's ROW and TILE; others are
+# given by -D row=FOLDER -D tile=FOLDER.
+[vars]
+row = "build/noc_row"
+tile = "build/noc_tile"
+
 [files]
-synth = "build/noc_row/synth.v"
-def = "build/noc_row/placed.def"
+synth = "$row/synth.v"
+def = "$row/final.def"
+gds = "$row/noc_row.gds"
 
 [[mode]]
 name = "func"
@@ -73,5 +80,6 @@ load_ff = 10
 
 [[macro]]
 name = "noc_tile"
-lef = "build/noc_tile/noc_tile.lef"
-lib = { slow = "build/noc_tile/noc_tile_SS.lib", typical = "build/noc_tile/noc_tile_TT.lib", fast = "build/noc_tile/noc_tile_FF.lib" }
+lef = "$tile/noc_tile.lef"
+gds = "$tile/noc_tile.gds"
+lib = { slow = "$tile/noc_tile_SS.lib", typical = "$tile/noc_tile_TT.lib", fast = "$tile/noc_tile_FF.lib" }

@@ -1,0 +1,67 @@
+source flow/row_setup.tcl
+
+load_fast_corner
+read_db $build/grouted.odb
+set ::clock_tree_built 1
+read_sdc constraints/noc_row.func.sdc
+set_propagated_clock [all_clocks]
+source $kit_rc_script
+stage_hook row_droute
+
+# DETAILED ROUTE
+set row_bottom_layer M2
+set row_top_layer M7
+detailed_route -output_drc $build/droute_drc.rpt -bottom_routing_layer $row_bottom_layer -top_routing_layer $row_top_layer
+
+# ROUTED CHECKS
+set antenna_count [check_antennas -report_file $build/droute_antennas.rpt]
+set drc_count 0
+if {[file exists $build/droute_drc.rpt]} {
+  set channel [open $build/droute_drc.rpt]
+  set drc_count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+
+# The database is written ahead of the extraction, which drops the router's
+# patches. Shorts stop the extraction, so with violations left the stage ends
+# here, after writing the DEF for the picture and the DRC review.
+row_checks row_droute
+write_db $build/routed.odb
+write_def $build/routed.def
+if {$drc_count || $antenna_count} {
+  write_summary $build/droute_summary.txt [concat [row_cells] \
+    [list "router DRC violations $drc_count" "antenna violations $antenna_count"]]
+  error "row_droute: $drc_count router DRC and $antenna_count antenna violations left"
+}
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+write_spef $build/routed.spef
+read_spef $build/routed.spef
+clock_reports droute
+report_checks -path_delay max -corner SS -group_path_count 20 -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 1 > $build/droute_paths.txt
+report_checks -path_delay min -corner SS -group_path_count 5 -digits 1 > $build/droute_hold_SS.txt
+report_checks -path_delay min -corner FF -group_path_count 5 -digits 1 > $build/droute_hold_FF.txt
+set summary [concat [row_figures func] [row_cells]]
+lappend summary "router DRC violations $drc_count" "antenna violations $antenna_count"
+write_summary $build/droute_summary.txt [concat $summary [shift_figures]]
+write_verilog $build/routed.v
+
+# SLACK WAIVER
+# The ECO stage repairs what is left, but a CI run that ends here must not
+# pass on negative slack that signoff/pending does not list for the row.
+set unlisted {}
+set worst [worst_slack -max -corner SS]
+set hold_worst [expr {min([worst_slack -min -corner SS], [worst_slack -min -corner FF])}]
+foreach {check slack} [list setup $worst hold $hold_worst] {
+  if {$slack < 0} {
+    if {[pending_for $check]} {
+      puts [format "row_droute: %s slack %.1f ps is listed in signoff/pending" $check $slack]
+    } else {
+      lappend unlisted [format "%s slack %.1f ps" $check $slack]
+    }
+  }
+}
+if {[llength $unlisted]} {
+  error "row_droute: [join $unlisted {, }] not listed in signoff/pending"
+}

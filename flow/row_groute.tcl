@@ -1,0 +1,87 @@
+source flow/row_setup.tcl
+
+load_fast_corner
+read_db $build/cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/noc_row.func.sdc
+set_propagated_clock [all_clocks]
+source $kit_rc_script
+stage_hook row_groute
+
+# LAYERS
+# Signals route on M2 to M7, with M1 for the cell pins and rails, and the trunk
+# and H-tree of the clock on M6 and M7. M8 and M9 carry only the supply. Over a
+# tile only M6 and M7 are free, and the grid's straps take part of them. At the
+# adjustment of 0.25 on M6 and M7 the global route filled the channels' M6 and
+# M7, and the detailed route stopped at 183,688 violations (103,063 shorts), 80%
+# of them on M6, M7 and V6 in the middle of the channels. At 0.5 the clock tree
+# database routed clean.
+set row_layers M2-M7
+set_routing_layers -signal $row_layers -clock M6-M7
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.5
+
+# GLOBAL ROUTE
+# The route fails on any overflow that is left.
+global_route -congestion_report_file $build/groute_congestion.rpt
+estimate_parasitics -global_routing
+set before [list [worst_slack -max -corner SS] [total_negative_slack -max -corner SS] \
+  [worst_slack -min -corner SS] [worst_slack -min -corner FF]]
+
+# No repair on the global routes. It took setup from -63.7 to -358.2 ps, because
+# the fences are full and the legalizer put its buffers far from their nets.
+# Setup and hold are repaired in the ECO on extracted wires.
+
+# REPORTS
+estimate_parasitics -global_routing
+clock_reports groute
+report_checks -path_delay max -corner SS -group_path_count 20 -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 1 > $build/groute_paths.txt
+report_checks -path_delay min -corner SS -group_path_count 5 -digits 1 > $build/groute_hold_SS.txt
+report_checks -path_delay min -corner FF -group_path_count 5 -digits 1 > $build/groute_hold_FF.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/groute_electrical.txt
+set summary [list [format "before repair: SS setup WNS %.1f ps TNS %.1f ps, hold WNS SS %.1f ps FF %.1f ps" {*}$before]]
+set summary [concat $summary [row_figures func] [row_cells]]
+
+# Worst setup slack on paths that start or end at a row register. Paths from a
+# row port straight to a tile pin, or from a tile pin straight to a row port, are
+# left out.
+proc row_setup_slack {scene} {
+  set worst 1e9
+  foreach ends [list [list -to [all_registers -data_pins]] [list -from [all_registers -clock_pins]]] {
+    with_output_to_variable text [list report_checks -path_delay max -corner $scene {*}$ends -format end -digits 3]
+    foreach {match slack} [regexp -all -inline {([-\d.]+) \((?:VIOLATED|MET)\)} $text] {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+# DETAILED ROUTE GATE
+# Setup on the paths through row cells must be within a tenth of the period at SS
+# before the detailed route is worth its run time, and hold at the row's
+# registers and outputs within the 50 ps that the ECO's hold buffers can win. The
+# tile pins wired straight to row ports are left out of both, because their slack
+# rests on the port budgets of both levels and on the tree, which the detailed
+# route does not change.
+set period [get_property [get_clocks noc_clk] period]
+set worst [row_setup_slack SS]
+lappend summary [format "setup WNS through row cells, SS %8.1f ps" $worst]
+set gate_failures {}
+if {$worst < -0.1 * $period} {
+  lappend gate_failures [format "setup slack %.1f ps at SS is too far from met for the detailed route" $worst]
+}
+foreach scene {SS FF} {
+  set hold [row_hold_slack $scene]
+  lappend summary [format "hold WNS at row registers and outputs, %s %8.1f ps" $scene $hold]
+  if {$hold < -50} {
+    lappend gate_failures [format "hold slack %.1f ps at %s" $hold $scene]
+  }
+}
+
+row_checks row_groute
+write_db $build/grouted.odb
+write_summary $build/groute_summary.txt [concat $summary [shift_figures]]
+if {[llength $gate_failures]} {
+  file delete $build/grouted.odb
+  error "row_groute: [join $gate_failures {; }]"
+}
