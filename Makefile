@@ -84,7 +84,7 @@ abstract-tile: $(TILE_VIEWS)
 # The last netlist of each level against the RTL, with its chains: the tile
 # after the ECO on its routed database, and the row with the tile as a black
 # box, as far as the row's flow goes in CI (ROW_LAST).
-ROW_LAST ?= $(ROW)/routed.def
+ROW_LAST ?= $(ROW)/placed.def
 
 equivalence: $(TILE)/final.def $(ROW_LAST)
 	$(call equivalence,noc_tile,$(TILE)/final.v,scan)
@@ -106,7 +106,7 @@ check-floorplan: $(TILE)/placed.def $(if $(wildcard flow/row.mk),$(ROW)/placed.d
 # sign-off and the floorplan check.
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 FLOW_TILE_TARGETS ?= eco-tile abstract-tile
-FLOW_ROW_TARGETS ?= route-row
+FLOW_ROW_TARGETS ?= cts-row
 export FUNCTION_CHECKS FLOW_TILE_TARGETS FLOW_ROW_TARGETS
 
 test:

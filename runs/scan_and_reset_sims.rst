@@ -203,3 +203,15 @@ We did not check the routed netlists, which do not exist yet (the targets
 take them through ``TILE_NETLIST`` and ``ROW_NETLIST``), any timing, capture
 cycles in scan mode, or traffic around a reset, since every port stays idle in
 these benches.
+
+Routed tile
+-----------
+
+After the RTL freeze both checks were run on the routed tile's final netlist
+(the denser grid of the run record "Tile static IR drop", with its stitch
+result), with ``make scan-sim-tile xcheck-tile TILE_NETLIST=...final.v``::
+
+  tile scan shift: all 10 chains passed
+  tile reset: every control output known in the 312 cycles after noc_rst_n
+
+The routed row has not been simulated yet.
