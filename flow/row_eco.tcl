@@ -123,53 +123,62 @@ global_route -start_incremental
 # on M6 and M7, between two repair buffers. Sign-off reads such wires at its
 # slow RC corner with up to twice the slew of this extraction, and 48 of its 50
 # pins over 320 ps were the far ends of such nets, at 122 to 410 ps here. Each
-# net of one load that crosses a tile and reaches 200 ps here gets a repeater
+# net of one load that crosses a tile and reaches 120 ps here gets a repeater
 # at the middle of its span, in the band row above or below the tile nearest to
-# its ends, where it is fixed as the port buffers are.
+# its ends, where it is fixed as the port buffers are. The slews are read with
+# scan_en free: held at 0, the enable's tree carries a constant and reads no
+# slew, and the six nets of that tree that the flow still read over 320 ps after
+# the ECO on the build of 37a0ccb had read 153 to 288 ps here.
 set band_rows [lmap row [$block getRows] {expr {[string match BAND_ROW_* [$row getName]] ? $row : [continue]}}]
 set bands [$block findRegion bands]
 set repeater_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set crossing [expr {150 * [$block getDbUnitsPerMicron]}]
-set repeater_slew 200
+set repeater_slew 120
 collect_taken
 set repeated 0
-foreach net [$block getNets] {
-  set iterms [$net getITerms]
-  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]] || [llength $iterms] != 2} {
-    continue
+proc repeat_band_crossings {nets slew_floor} {
+  global block band_rows bands repeater_master crossing repeated
+  foreach net $nets {
+    set iterms [$net getITerms]
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]] || [llength $iterms] != 2} {
+      continue
+    }
+    set load [lindex [lmap iterm $iterms {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    set driver [$net getFirstOutput]
+    if {$load eq "" || $driver eq "NULL" || [[[$load getInst] getMaster] isBlock] || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    set from [$driver getBBox]
+    set to [$load getBBox]
+    if {abs([$from xCenter] - [$to xCenter]) < $crossing} {
+      continue
+    }
+    set pin [get_pins [string map {[ \\[ ] \\]} "[[$load getInst] getName]/[[$load getMTerm] getName]"]]
+    if {[get_property $pin slew_max] < $slew_floor} {
+      continue
+    }
+    set x [expr {([$from xCenter] + [$to xCenter]) / 2}]
+    set y [expr {([$from yCenter] + [$to yCenter]) / 2}]
+    set name band_repeater_$repeated
+    set repeater [odb::dbInst_create $block $repeater_master $name]
+    if {![fix_in_rows $repeater [rows_by_distance $band_rows $x $y] [expr {$x - [$repeater_master getWidth] / 2}] \
+          [expr {20 * [$block getDbUnitsPerMicron]}]]} {
+      odb::dbInst_destroy $repeater
+      continue
+    }
+    $bands addInst $repeater
+    set far_net [odb::dbNet_create $block ${name}_wire]
+    $load disconnect
+    $load connect $far_net
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $far_net
+    $repeater setDoNotTouch 1
+    incr repeated
   }
-  set load [lindex [lmap iterm $iterms {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
-  set driver [$net getFirstOutput]
-  if {$load eq "" || $driver eq "NULL" || [[[$load getInst] getMaster] isBlock] || [[[$driver getInst] getMaster] isBlock]} {
-    continue
-  }
-  set from [$driver getBBox]
-  set to [$load getBBox]
-  if {abs([$from xCenter] - [$to xCenter]) < $crossing} {
-    continue
-  }
-  set pin [get_pins [string map {[ \\[ ] \\]} "[[$load getInst] getName]/[[$load getMTerm] getName]"]]
-  if {[get_property $pin slew_max] < $repeater_slew} {
-    continue
-  }
-  set x [expr {([$from xCenter] + [$to xCenter]) / 2}]
-  set y [expr {([$from yCenter] + [$to yCenter]) / 2}]
-  set name band_repeater_$repeated
-  set repeater [odb::dbInst_create $block $repeater_master $name]
-  if {![fix_in_rows $repeater [rows_by_distance $band_rows $x $y] [expr {$x - [$repeater_master getWidth] / 2}] \
-        [expr {20 * [$block getDbUnitsPerMicron]}]]} {
-    odb::dbInst_destroy $repeater
-    continue
-  }
-  $bands addInst $repeater
-  set far_net [odb::dbNet_create $block ${name}_wire]
-  $load disconnect
-  $load connect $far_net
-  [$repeater findITerm A] connect $net
-  [$repeater findITerm Y] connect $far_net
-  $repeater setDoNotTouch 1
-  incr repeated
 }
+unset_case_analysis [get_ports scan_en]
+repeat_band_crossings [$block getNets] $repeater_slew
+set_case_analysis 0 [get_ports scan_en]
 global_connect
 puts "row_eco: $repeated band repeaters on nets across a tile"
 
@@ -237,12 +246,40 @@ foreach inst [$block getInsts] {
 # estimate that the repair buffers on: 43 pins that it left under 320 ps read
 # up to 460 ps at sign-off, on nets of this tree that it had buffered itself.
 set slew_margin 35
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] 1
+}
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]
 foreach object $held {
   $object setDoNotTouch 0
 }
+# The repair strings its buffers along the bands a tile pitch apart, and the
+# margin does not cover such a wire: all 10 pins over 320 ps at sign-off on the
+# build of 37a0ccb were the far ends of new nets of one load, 190 to 210 um
+# long, in the bands (run record Row slew and power at the peak). Every net of
+# one load that the repair's new buffers drive or load, and that crosses a
+# tile, gets a band repeater, whatever its slew on the estimate. A new buffer
+# may take the old net's name on either side, so the nets are found by their
+# cells.
+set new_nets [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $cells_before [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set new_nets [$net getName] $net
+    }
+  }
+}
+set before_repeaters $repeated
+repeat_band_crossings [dict values $new_nets] 0
+global_connect
+puts "row_eco: [expr {$repeated - $before_repeaters}] band repeaters on nets of the repair's new buffers across a tile"
 puts "row_eco: scan enable tree of [llength $enable_nets] nets and [expr {[llength $repair_nets] - [llength $enable_nets]}] nets over the slew limit repaired"
 
 # SETUP AND HOLD
