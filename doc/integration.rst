@@ -162,8 +162,8 @@ commit, on the build before the margin; FF was not measured again):
      - 640.3 ps
 
 ``hclk`` reaches its registers in 55.7 to 69.5 ps at SS with OCV applied (the
-row's final clock latency report). The row has no Liberty view, so these
-figures are the only record of the insertion delay. The chip must balance
+row's final clock latency report). The row's Liberty views (section Views)
+fold the insertion into their clock-to-output and setup arcs. The chip must balance
 ``noc_clk`` of all eight rows to one another at their mean register arrival,
 because the Y links between rows are synchronous.
 
@@ -235,8 +235,8 @@ of input and output delay on every Y pin, counted from the mean arrival of
 ``noc_clk`` at its registers:
 
 * the row drives a Y output no later than 709 - 390 = 319 ps after the clock
-  edge (the row has no Liberty view, so its actual clock-to-pin time is only
-  in the row's timing reports),
+  edge (its actual clock-to-pin time at each corner is in the row's Liberty
+  view of that corner),
 * the row captures a Y input that arrives up to 390 ps after the clock edge.
 
 The wire between two rows, with its repeaters and the clock skew between the
@@ -336,6 +336,10 @@ up-to-date build it reruns no layout stage.
      - abstracts with pins, supply pins and obstructions of every used layer
    * - ``noc_tile_SS.lib``, ``noc_tile_TT.lib``, ``noc_tile_FF.lib``
      - timing models of the tile, one corner each
+   * - ``noc_row_SS.lib``, ``noc_row_TT.lib``, ``noc_row_FF.lib``
+     - timing models of the row, one corner each, written from the row's
+       functional constraints less the port driver, on the extracted layout
+       with the tiles' views of the same corner, one corner a session
    * - ``noc_row.v``, ``noc_tile.v``
      - final netlists. The row's instantiates ``noc_tile`` eight times as a
        black box, so both files are needed.
@@ -350,7 +354,16 @@ up-to-date build it reruns no layout stage.
 
 The ASAP7 kit has a single extraction corner. The three SPEF files of a level
 carry the same RC, up to rounding in the last digit, and the corners differ
-only by the cell and tile Liberty. There is no row Liberty view.
+only by the cell and tile Liberty.
+
+``make handoff`` then reads the views back from ``build/handoff`` into
+``build/handoff_check``: the signal pins of each level compared bit by bit
+across its netlist, LEF abstract and Liberty views
+(``scripts/handoff_pins.py``), and each level's netlist linked on the kit's and
+the tile's views with its SPEF of each corner and its SDC of each mode
+(``flow/handoff_readback.tcl``). It fails when a pin is missing or turned in a
+view, when the netlist does not link, when a driven net has no parasitics in
+the SPEF, or when an SDC names an object that is not there.
 
 Open and unchecked
 ------------------

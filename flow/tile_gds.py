@@ -48,5 +48,9 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         layout.prune_cell(cell.cell_index(), -1)
 
-layout.write(gds_file)
+# No time stamps, so that the same layout always gives the same file and a
+# rebuilt level keeps the GDS that its sign-off run read.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print("GDS %s: top %s, %d cell masters" % (gds_file, top.name, len(list(top.each_child_cell()))))
