@@ -385,7 +385,9 @@ the run or test that covers it.
      - serious
      - The ECO puts a band repeater at the middle of each net that crosses
        a tile, and repairs the scan enable's tree with a slew margin of 35%.
-       10 pins at SS are still over (pending row of the row's slew).
+       The repeaters are chosen from 120 ps on slews read with scan_en free,
+       and the nets of the repair's new buffers across a tile get them too:
+       no pin is over the limit at sign-off.
      - Run records Row bands and Row slew and power at the peak.
    * - F5
      - A tile leaf net had 69.9 ps of clock slew at TT after the repair

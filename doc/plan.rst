@@ -943,6 +943,13 @@ insertion at the tile pin. The Y port registers stand at their pins, so that
 the input buffer drives no long wire. The ready input of the local port is
 registered at the port, as its old arc of 127 ps did not fit the local budget.
 
+The padding's delay at FF costs setup at SS by its SS-to-FF ratio, which is
+lowest in SLVT (1.60 to 1.67 for BUFx2 and BUFx4 at 10 ps input slew, against
+1.86 to 1.90 in RVT, from the kit's tables). A tile padded in SLVT alone met
+setup at sign-off (+8.1 ps), but its static drop rose over 0.3% and the row did
+not route on it (run record Tile hold padding of SLVT buffers), so the padding
+stays free to take RVT.
+
 Other paths
 ~~~~~~~~~~~
 

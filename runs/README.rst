@@ -260,3 +260,11 @@ Runs
      - 0
      - 0
      - 33,408 cells of the row's own
+   * - noc_tile with hold padding of SLVT buffers, trial, and the row on it (:doc:`noc_tile_padding`)
+     - tile: ECO, GDS, whole sign-off; row: detailed route, rested
+     - +8.1 (tile sign-off), +4.9 (tile flow)
+     - 0 (tile sign-off)
+     - +1.5 (tile sign-off)
+     - 0 (row adjusted: 60,389 edges over, all with free tracks)
+     - tile 0; row 62,717
+     - tile 28.3% SLVT, static drop 0.332% against 0.3%

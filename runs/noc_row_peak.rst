@@ -122,5 +122,61 @@ Not done
 - The row's drop under a tile is read at one point, the tile's centre, and
   the tile's worst point is added to it wherever it lies, which overstates the
   sum. The drop along the tile's edge pins is not mapped.
-- The scan enable's tree still breaks the slew limit on 10 pins. A tree built
-  for it at placement, in place of the ECO's repair, was not tried.
+- The scan enable's tree still broke the slew limit on 10 pins here. The
+  section below closes them.
+
+Band repeaters with scan_en free
+--------------------------------
+
+All 10 pins over 320 ps at sign-off were the far ends of nets of one load,
+190 to 210 um long, in the bands above and below the tiles: buffers of the
+scan enable's tree a tile pitch apart, such as ``load_slew111703`` (BUFx3 at
+x = 628 um) driving ``load_slew111704`` at x = 435 um. The flow's own
+extraction read six of them over 320 ps after the ECO. Two causes:
+
+- The band repeaters were chosen on slews read under the functional
+  constraints, which hold ``scan_en`` at 0, so the enable's tree carried a
+  constant and read no slew. Read on the routed extraction with ``scan_en``
+  free, the six nets read 153 to 288 ps (M4 wires of about 195 um in the band
+  above the tiles), under the old floor of 200 ps. The floor is now 120 ps,
+  the lowest that the 48 nets of that kind among the 50 slew misses of an
+  earlier build read here, and the slews are read with ``scan_en`` free.
+- The ECO's slew repair strings new buffers along the bands a tile pitch apart
+  after the repeaters are placed. Every net of one load that its new buffers
+  drive or load, and that crosses a tile, now gets a repeater too.
+
+``flow/row_eco.tcl`` at 67facc2 placed 2,983 band repeaters before the repair
+and 145 after it (667 and none before), and 7,139 cells were new or resized.
+The ECO route closed to 0 violations. Sign-off's parasitics, electrical and
+slack checks on that build (``signoff run --only
+parasitics,electrical,slack``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - build of 37a0ccb
+     - build of 67facc2
+   * - slew misses at SS / TT / FF (sign-off)
+     - 10 / 4 / 4
+     - 0 (the pending row has nothing left to cover)
+   * - setup at SS (sign-off)
+     - -118.7 ps, 2,479 endpoints, TNS -146.3 ns
+     - -69.5 ps, 2,371 endpoints, TNS -86.9 ns
+   * - setup at TT (sign-off)
+     - -18.1 ps
+     - met
+   * - hold at FF / TT / SS (sign-off)
+     - -83.1 / -61.1 / -36.0 ps
+     - -45.6 / -22.3 ps / met
+   * - flow, final: setup at SS / hold at FF
+     - -94.9 / -27.7 ps
+     - -58.3 / -34.9 ps
+   * - cells of the row's own (fillers and taps apart)
+     - 33,408
+     - 35,614
+
+Setup and hold at sign-off improved with slew. The repeaters sit on nets
+across the tiles, functional nets among them; which of them gained the setup
+was not traced. The pending row for slew is removed; the ones for setup and
+hold carry these figures.

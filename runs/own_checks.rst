@@ -278,3 +278,29 @@ unchanged.
      - FAIL, pending row ``flat_timing``
 
 The other targets read as before (10 of 17 missed in all).
+
+Hand-off read-back
+------------------
+
+``make handoff`` now reads the views back from ``build/handoff`` (integration
+notes, section Views): ``scripts/handoff_pins.py`` compares the signal pins of
+each level bit by bit across its netlist, LEF abstract and Liberty views, and
+``flow/handoff_readback.tcl`` links each level's netlist on the kit's and the
+tile's views with its SPEF of each corner and its SDC of each mode, twelve
+sessions in all. On the build of 6ab4c5a every comparison and session passed:
+1,459 signal pins of the tile and 6,771 of the row in every view, no driven
+net without parasitics (13 adder outputs of the tile are open), and no SDC
+object missing. It failed, once each, on:
+
+- a copy of the tile's LEF without the pin ``cfg_x[0]``:
+  ``FAIL LEF noc_tile_bad.lef: 1458 signal pins, 1 missing``,
+- a copy of the tile's SS Liberty with ``noc_clk`` turned to an output:
+  ``FAIL Liberty noc_tile_flip.lib: ... 1 of another direction``,
+- a copy of the tile's functional SDC with a delay on a port that does not
+  exist: ``[WARNING STA-0366] port 'no_such_port' not found`` and the rule's
+  log check failed,
+- the row's read-back on the hand-off of the build before the row's Liberty
+  views existed: ``STA-1000 ... noc_row_FF.lib can't be read``.
+
+The read-back judges no slack; its worst slacks are written for the record
+only, and timing is sign-off's and the flat timing's.
