@@ -2,19 +2,19 @@ name,figure,value
 noc_row,bench_hop_latency_cycles,8
 noc_row,bench_saturation_pct,22.3
 noc_row,bench_xlink_rate_pct,100
-noc_row,cell_area_um2,5221.52
+noc_row,cell_area_um2,5392.91
 noc_row,core_area_um2,128195
 noc_row,die_area_um2,128482
 noc_row,excepted_endpoints,399
 noc_row,exceptions,21
-noc_row,hold_slack_ns,-0.083082
+noc_row,hold_slack_ns,-0.04562
 noc_row,max_delays_ns,0.709
 noc_row,period_ns,0.709
-noc_row,power_mw,24.6971
-noc_row,setup_slack_ns,-0.118713
+noc_row,power_mw,181.402
+noc_row,setup_slack_ns,-0.069453
 noc_row,synth_cells,12600
 noc_row,timed_endpoints,43175
-noc_row,wire_length_um,1.13111e+06
+noc_row,wire_length_um,1.20403e+06
 noc_tile,bench_hop_latency_cycles,8
 noc_tile,bench_saturation_pct,59.6
 noc_tile,bench_xlink_rate_pct,100
