@@ -138,9 +138,10 @@ channels. ``hclk`` clocks only the west end region. In ``shift`` both clocks
 run at 10 ns.
 
 The insertion delays of the final row, extracted, nominal at SS (``make
-figures-row`` on the build of the row with the ECO's slew margin) and at FF
-(run record Row clock tree, section The tree as built on the row of this
-commit, on the build before the margin; FF was not measured again):
+figures-row`` in the run of release 1.0) and at FF (run record Row clock
+tree, section The tree as built on the row of this commit, on an earlier
+build whose tree read 653.9 ps at the tile pins at SS; FF was not measured
+again, and the FF column is from that build):
 
 .. list-table::
    :header-rows: 1
@@ -149,16 +150,16 @@ commit, on the build before the margin; FF was not measured again):
      - SS
      - FF
    * - tile clock pins
-     - 653.9 ps (625.5 to 683.1)
+     - 594.3 ps (578.5 to 613.3)
      - 522.7 ps
    * - tile registers, through the tile's own tree
-     - 653.9 + 176.9 ps
+     - 594.3 + 176.9 ps
      - 522.7 + 122.7 ps
    * - row registers
-     - 839.2 ps (815.0 to 858.3)
+     - 772.1 ps (746.0 to 790.8)
      - 635.2 ps
    * - mean of all registers (T)
-     - 835.0 ps
+     - 771.7 ps
      - 640.3 ps
 
 ``hclk`` reaches its registers in 55.7 to 69.5 ps at SS with OCV applied (the
@@ -377,11 +378,9 @@ open at the build of the views:
    * - item
      - figure
    * - ``noc_row:slack:setup/func/*``
-     - row setup -118.7 ps at SS
+     - row setup -69.5 ps at SS
    * - ``noc_row:slack:hold/*``
-     - row hold -83.1 ps at FF, -61.1 ps at TT, -36.0 ps at SS
-   * - ``noc_row:electrical:slew/*``
-     - 10 pins over the 320 ps slew limit at SS
+     - row hold -45.6 ps at FF, -22.3 ps at TT
    * - ``noc_tile:slack:setup/func/*``, ``noc_row:levels:noc_tile``
      - tile setup -9.6 ps at SS
    * - ``tile_utilization``
@@ -389,17 +388,14 @@ open at the build of the views:
    * - ``row_outline``
      - 21.1:1 against about 24:1
    * - ``flat_timing``
-     - flat setup -56.0 ps at SS, hold -36.5 ps at FF
+     - flat setup -58.3 ps at SS, hold -24.6 ps at FF
    * - ``row_clock``
-     - insertion 653.9 ps at the tile pins against 517 ps, T 835.0 ps against 714 ps
+     - insertion 594.3 ps at the tile pins against 517 ps, T 771.7 ps against 714 ps
 
 Beyond the list:
 
-* The row has no Liberty view, so the chip cannot time it as one cell. The
-  clock insertion and the port timing above come from the row's own reports.
 * The SPEF corners are not RC corners (section Views).
-* The row LEF and the SDC files by mode have not been read back by any tool
-  of the chip. The views were checked only for size, pin count (6,771 signal
-  pins and the two supply pins) and clock periods.
+* The views were read back only by the project's own read-back (section
+  Views), with the same tools that wrote them, not by the chip's tools.
 * The bump positions are those of the row's grid stage. The chip's bump
   pitch and pad size must match them, which nothing here checks.

@@ -268,3 +268,11 @@ Runs
      - 0 (row adjusted: 60,389 edges over, all with free tracks)
      - tile 0; row 62,717
      - tile 28.3% SLVT, static drop 0.332% against 0.3%
+   * - noc_tile and noc_row, release 1.0: make signoff on a clean checkout of e4a54dd (:doc:`release_1_0`)
+     - every level to GDS, both whole sign-off runs, hand-off, netlist runs, flat timing, own checks
+     - tile -9.6, row -69.5 (sign-off); flat -58.3
+     - tile -0.38 ns, row -86.85 ns (sign-off)
+     - tile +3.4; row -45.6 at FF (sign-off); flat -24.6 at FF
+     - 0
+     - 0
+     - row 35,614 cells of its own; SIGNOFF OPEN at both levels

@@ -18,56 +18,78 @@ The routed tile (187.9 x 72.6 um), signals on M2 to M5.
 
 ## Status
 
-The design is not signed off. Both levels are routed to GDS on the RTL after
-the review of the freeze (notification VCs of 15 bits, no Y-to-X slots, the
-local input's drop until the first head, the registered local ready), and each
-has had a whole sign-off run in both modes (`func` and `shift`). Release 1.0
-has not been made: the clean `make signoff` run at a release commit has not
-been run.
+The design is not signed off. **Release 1.0 is commit e4a54dd**: one
+`make signoff` on a clean checkout of it rebuilt both levels from the RTL and
+ran every sign-off step (run record [Release 1.0](runs/release_1_0.rst)); the
+figures below are from that run. Commits after it change documents, run
+records and the reasons in `signoff/pending` only.
 
-* The tile ends SIGNOFF OPEN: 26 checks pass, DRC, LVS, IR drop, clocks,
+* The tile ends SIGNOFF OPEN: 27 checks pass, DRC, LVS, IR drop, clocks,
   mutants and every function check among them. It misses setup by 9.6 ps on
   its Y inputs, whose window the row's tree leaves too narrow for the hold
-  padding at FF.
-* The row passes DRC, LVS, routing, IR drop, clocks, crossings, equivalence,
-  gate-level simulation, power, mutants and every function check. It misses
-  setup by 118.7 ps at SS and hold by 83.1 ps at FF, almost all on the Y and
-  local ports that are wired into the tiles, where 5% OCV on a mean clock
-  insertion of 835 ps and the spread of the tiles' clock pins leave the
-  window short. Slew is over the limit on 10 pins, and flat timing misses.
+  padding at FF. Three attempts missed it; the third, hold padding of SLVT
+  buffers, met setup at sign-off but broke the tile's static drop and left a
+  row that did not route (run record Tile hold padding of SLVT buffers).
+* The row ends SIGNOFF OPEN: 28 checks pass, DRC, LVS, routing, slew and the
+  other electrical limits, IR drop, clocks, crossings, equivalence, gate-level
+  simulation, power, mutants and every function check among them. It misses
+  setup by 69.5 ps at SS and hold by 45.6 ps at FF and 22.3 ps at TT, on the Y
+  and local ports that are wired into the tiles, where 5% OCV on a mean clock
+  insertion of 772 ps leaves the window short; its `levels` check is open on
+  the tile. Flat timing misses on the same paths.
 * The tile of 62% utilization gave a row of 23.9:1 that did not route; the
   tile's core is held at the height where the row routes, at about 54% and
   21.1:1 (run record Row outline).
-* The row's clock misses the plan's budgets at SS: the tile pins at 653.9 ps
-  against 517 ps, T at 835.0 ps against 714 ps, and 57.6 ps of skew at the
-  tile pins against 51 ps (run record Own target checks).
+* The row's clock misses the plan's insertion budgets at SS: the tile pins at
+  594.3 ps against 517 ps and T at 771.7 ps against 714 ps. Its skew is within
+  budget.
+* Hand-off views of both levels build with `make handoff` and are read back
+  by it; the bump table and the integration notes are in
+  [doc/bumps.rst](doc/bumps.rst) and [doc/integration.rst](doc/integration.rst).
 
-Figures below come from the build of commit 37a0ccb in the committed flow
-and the runs named in [runs/README.rst](runs/README.rst).
+Known weaknesses, beyond the open list:
+
+* The row's detailed route closes only narrowly: the row rebuilt on a changed
+  tile rested at 62,717 violations at the channels between the tiles (run
+  record Tile hold padding of SLVT buffers), so any change of the tile needs a
+  new route of the row checked first.
+* The tile's own VSS drop at 1.25 times the peak (0.386%) is over its scaled
+  share of 0.375% on the project's own solution; the sum over both levels
+  passes.
+* The netlist benches, scan shift and four-state runs are zero-delay.
+* The row's tree figures moved by about 60 ps with the ECO's band repeaters,
+  for a cause not traced (run record Release 1.0).
+* The scan chains are not reordered by clock leaf, so the hold buffers on
+  scan hops between leaves stay (review finding F8).
 
 | target | limit | measured | from |
 |---|---|---|---|
-| clock, tile | 709 ps, both modes | setup -9.6 ps at SS (67 Y input endpoints), hold +3.4 ps | whole sign-off run of the tile, runs/signoff.csv |
-| clock, row | 709 ps, both modes | setup -118.7 ps at SS, -18.1 ps at TT; hold -83.1 ps at FF, -61.1 ps at TT, -36.0 ps at SS, on ports into the tiles | whole sign-off run of the row, runs/noc_row_peak.rst |
-| flat timing | 709 ps | setup -56.0 ps at SS (1,369 endpoints), hold -7.1 ps at SS and -36.5 ps at FF, mostly across the tile boundary | `make flat-timing` |
-| hop latency | at most 8 cycles | 8 (Y input), 7 (X and local inputs), the same on the final netlists | tile and row `test=latency`, `make bench-netlist` (runs/netlist_benches.rst) |
+| clock, tile | 709 ps, both modes | setup -9.6 ps at SS (67 Y input endpoints), hold +3.4 ps | whole sign-off run of the tile |
+| clock, row | 709 ps, both modes | setup -69.5 ps at SS (2,371 endpoints), met at TT; hold -45.6 ps at FF, -22.3 ps at TT, met at SS, on ports into the tiles | whole sign-off run of the row |
+| flat timing | 709 ps | setup -58.3 ps at SS (1,809 endpoints), hold +11.0 ps at SS and -24.6 ps at FF (1,852 endpoints), across the tile boundary | `make flat-timing` |
+| hop latency | at most 8 cycles | 8 (Y input), 7 (X and local inputs), 8 on the final netlists | tile and row `test=latency`, `make bench-netlist` (runs/netlist_benches.rst) |
 | folded X link rate | at least 99% | 100% (slot 6 to 7 and wrap link slot 1 to 0), the same on the final netlists | row `test=link`, `make bench-netlist` |
 | saturation throughput | recorded | 22.3% per port at the row, 59.6% at the tile; on the final netlists 19.6% at the row and 59.9% at the tile, equal to the RTL in the same simulator and seed | `test=workload`, `make bench-netlist` |
 | cells per tile | about 41,000 | 28,339 synthesized, 37,791 routed (fill, decap and taps apart) | `make figures-tile`, runs/cell_growth.rst |
-| row cells | about 345,000 | 8 tiles and 33,408 of the row's own (fillers and taps apart) | row ECO summary |
-| SLVT share | at most 35% | 18.9% tile, 26.6% row's own cells (19.7% with the tiles) | `make own-checks` |
+| row cells | about 345,000 | 8 tiles and 35,614 of the row's own (fillers and taps apart), 337,942 in all | `make figures-row` |
+| SLVT share | at most 35% | 18.9% tile, 24.9% row's own cells (19.5% with the tiles) | `make own-checks` |
 | outline | about 24:1 | 1,645.1 x 78.1 um, 21.1:1 (23.9:1 at 62% did not route) | `make own-checks`, runs/noc_row_outline.rst |
-| die area | tile 14,106 um2, row 132,480 um2 | tile 13,649 um2, row 128,481 um2 | whole sign-off runs |
+| die area | tile 14,106 um2, row 132,480 um2 | tile 13,649 um2, row 128,482 um2 | whole sign-off runs |
 | channels | at most 12 um | 11.664 um | `make own-checks` |
 | tile utilization | 62% | 53.5% (cells and taps over the core of 71.55 um) | `make own-checks` |
 | tile clock | insertion at most 197 ps mean, skew at most 51 ps, at SS | insertion 192.2 ps mean (178.7 to 203.9 ps), skew 25.2 ps | `make own-checks` |
-| row clock | at SS: tile pins at most 517 ps, T at most 714 ps, skew at most 51 ps at the tile pins and 60 ps with the row's registers | tile pins 653.9 ps (625.5 to 683.1 ps), T 835.0 ps, skew 57.6 ps at the tile pins and 57.6 ps with the row's registers, extracted | `make own-checks`, runs/own_checks.rst |
-| peak-workload power | recorded | 19.57 mW per tile, 181.26 mW for the row with its tiles, at TT with the activity of `test=workload` that sign-off annotates | whole sign-off run of the tile, sign-off's power check of the row (runs/noc_row_peak.rst) |
-| static IR drop | 0.3% tile, 2.1% row at 1x; 3% summed at 1.25 times the peak | both pass at both levels at 1x; at 1.25 times, worst 2.057% on VSS (row) and 1.349% summed over a tile, 1.420% and 1.328% on VDD | whole sign-off runs, `make ir-peak` (runs/noc_row_peak.rst) |
+| row clock | at SS: tile pins at most 517 ps, T at most 714 ps, skew at most 51 ps at the tile pins and 60 ps with the row's registers | tile pins 594.3 ps (578.5 to 613.3 ps), T 771.7 ps, skew 34.9 ps at the tile pins and 44.9 ps with the row's registers, extracted | `make own-checks` |
+| peak-workload power | recorded | 19.57 mW per tile, 181.4 mW for the row with its tiles, at TT with the activity of `test=workload` that sign-off annotates | whole sign-off runs (runs/noc_row_peak.rst) |
+| static IR drop | 0.3% tile, 2.1% row at 1x; 3% summed at 1.25 times the peak | both pass at both levels at 1x; at 1.25 times (226.75 mW), worst 1.757% on VSS and 1.364% on VDD (row), 1.348% summed over a tile | whole sign-off runs, `make ir-peak` |
 | coverage | 90% of lines and branches | tile 99.4% and 99.5%, row 99.6% and 99.6% | `signoff --only bench,coverage` |
 | mutants | 26 of 30, 14 of 20 | tile 29 and 19, row 28 and 20 | mutant runs on the RTL after review |
 | scan shift, four-state reset | pass | pass on the final netlists of both levels | `make scan-sim xcheck` |
 
+Every figure in the table is from the run of release 1.0 (commit e4a54dd),
+except the coverage percentages, the mutant counts, the RTL bench figures and
+the tile's synthesized and routed cell counts, which come from the runs named
+in [runs/README.rst](runs/README.rst) on the same RTL and tile layout. The
+coverage and mutant checks passed in the release run too.
 What is open is listed in [signoff/pending](signoff/pending), each miss with
 its figure and cause.
 
@@ -99,7 +121,7 @@ with their targets, one PASS or FAIL line each. Other targets:
 `make route-tile`, `make eco-tile`,
 `make gds-tile`, `make handoff-tile`, `make route-row`, `make eco-row`,
 `make gds-row`, `make handoff` (views of both levels for chip integration,
-with a manifest, in `build/handoff`), `make bumps`, `make scan-sim`,
+with a manifest, in `build/handoff`, read back into `build/handoff_check`), `make bumps`, `make scan-sim`,
 `make xcheck`, `make bench-netlist` (the latency, workload and link tests on
 both final netlists, figures in `build/gate/*.figures`), `make bench-rtl`, `make flat-timing`, `make ir-peak`,
 `make figures-tile`, `make figures-row`, `make own-checks`,
