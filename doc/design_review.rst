@@ -356,9 +356,10 @@ the run or test that covers it.
        tree is SLVT with its cells held through repair (skew 25.2 ps,
        insertion 192.2 ps mean at SS). The tile's Y and local windows follow
        the row's tree (462 ps late, 35 ps early). ``lcl_out_ready`` feeds a
-       two-entry delivery buffer. Still open: T is 835 ps and the tile pins
-       spread by 57.6 ps, so the row misses setup by 118.7 ps at SS and hold
-       by 83.1 ps at FF (pending rows of the row's slack and ``row_clock``).
+       two-entry delivery buffer. Still open at release 1.0: T is 771.7 ps
+       against 714 ps, so the row misses setup by 69.5 ps at SS and hold by
+       45.6 ps at FF, and the tile its setup by 9.6 ps after three attempts
+       (pending rows of both levels' slack and ``row_clock``).
      - Run records Row clock tree and Tile clock tree, clock slew and input
        windows; whole sign-off runs of both levels; tile ``test=local_port``.
    * - F2
