@@ -156,7 +156,8 @@ folder.
        drop is nearer 0.2%.
      - serious
      - Each bump is fed at points on the M9 straps under its 25 um pad. The
-       split is 0.3% in the tile and 2.1% in the row.
+       split was 0.3% in the tile and 2.1% in the row up to release 1.0; it
+       is now 0.45% and 1.95%, at the same sum.
      - Early IR run per rail on the floorplanned row. Sign-off's ir check:
        the tile passes (0.281% VDD, 0.269% VSS), the row passes on VDD and
        misses on VSS (2.59% at the clock tree's buffers in the band below the

@@ -258,8 +258,8 @@ each tile sees the same four columns within 2.9 um. The grid under the pads
 is described in the plan (section Power grid).
 
 The static IR limit is 3% per rail at 1.25 times the power of the peak
-workload, which is 2.4% at the workload's own power. The row grid takes 2.1%
-of that, from the bumps to the tiles' M5 straps, and each tile 0.3%. The
+workload, which is 2.4% at the workload's own power. The row grid takes 1.95%
+of that, from the bumps to the tiles' M5 straps, and each tile 0.45%. The
 budget counts from the bumps, so any drop ahead of them belongs to the chip.
 Sign-off feeds each bump at its feed points, the crossings of its net's M8 and
 M9 straps under the pad.

@@ -735,7 +735,11 @@ Each 200 um tile pitch therefore sees the same eight bumps, four of each rail.
 The limit is 3% static drop per rail at 1.25 times the power of the peak
 workload. Static drop is linear in current, so at the workload's own power the
 limit is 3% / 1.25 = 2.4%. Drops of the tile and the row add, and we share the
-2.4% as 0.3% in the tile and 2.1% in the row. The row's share is the tight one.
+2.4% as 0.45% in the tile and 1.95% in the row (0.5625% and 2.4375% at 1.25
+times the power). The shares were 0.3% and 2.1% up to release 1.0, when the
+row measured 1.23% at sign-off and the tile 0.266%, or 0.332% with the SLVT
+hold padding that met its setup; the new split gives the tile room for that
+padding and keeps the sum.
 At an estimated 1.5 W/mm2 and 7.6 mA a bump, a bump fed at a single point reads
 about 3.6% in the row alone, and one fed over its pad footprint about 1.7%. A
 tile's own drop is nearer 0.2% (estimates).

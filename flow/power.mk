@@ -7,7 +7,7 @@
 # straps land on its pins. The row's run gives its tiles no power of their own,
 # so each tile instance draws the tile's total. The tile's worst drop added to
 # the row's drop at each tile must stay within 3% on each rail; each level's own
-# share (2.1% row, 0.3% tile, both scaled) is reported.
+# share (1.95% row, 0.45% tile, both scaled) is reported.
 IR_SCALE := 1.25
 IR_SUM_LIMIT := 3.0
 SIGNOFF_OUT ?= build/signoff
@@ -16,7 +16,7 @@ ir-peak: $(ROW)/final.odb $(TILE)/final.odb $(ROW)/sources.csv $(ROW)/tile_sourc
 	awk -F'\t' 'NR == FNR { if (FNR > 1) tile += $$6; next } FNR > 1 { print $$1 "\t" ($$2 == "noc_tile" ? tile : $$6) }' \
 	  $(SIGNOFF_OUT)/noc_tile/power/instances.tsv $(SIGNOFF_OUT)/noc_row/power/instances.tsv > $(ROW)/ir_peak_power.tsv
 	IR_DESIGN=$(ROW)/final.odb IR_SOURCES=$(ROW)/sources.csv IR_POWER=$(ROW)/ir_peak_power.tsv IR_SHARE_ONLY=1 \
-	  IR_SCALE=$(IR_SCALE) IR_LIMIT=2.1 IR_OUT=$(ROW)/ir_peak $(call layout,$(ROW),scripts/ir_map.tcl,$(ROW)/ir_peak.log)
+	  IR_SCALE=$(IR_SCALE) IR_LIMIT=1.95 IR_OUT=$(ROW)/ir_peak $(call layout,$(ROW),scripts/ir_map.tcl,$(ROW)/ir_peak.log)
 	IR_DESIGN=$(TILE)/final.odb IR_SOURCES=$(ROW)/tile_sources.csv IR_POWER=$(SIGNOFF_OUT)/noc_tile/power/instances.tsv IR_SHARE_ONLY=1 \
-	  IR_SCALE=$(IR_SCALE) IR_LIMIT=0.3 IR_OUT=$(TILE)/ir_peak $(call layout,$(TILE),scripts/ir_map.tcl,$(TILE)/ir_peak.log)
+	  IR_SCALE=$(IR_SCALE) IR_LIMIT=0.45 IR_OUT=$(TILE)/ir_peak $(call layout,$(TILE),scripts/ir_map.tcl,$(TILE)/ir_peak.log)
 	scripts/ir_sum.py --row $(ROW)/ir_peak --tile $(TILE)/ir_peak --limit $(IR_SUM_LIMIT) --out build/ir_peak_sum.txt

@@ -83,11 +83,11 @@ ROW_FEEDS := $(ROW)/sources.csv $(ROW)/tile_sources.csv $(ROW)/noc_row.power.tom
 $(ROW_FEEDS): $(ROW)/pdn.odb
 
 ir-row: $(ROW)/pdn.odb $(ROW)/sources.csv
-	IR_DESIGN=$(ROW)/pdn.odb IR_SOURCES=$(ROW)/sources.csv IR_DENSITY=$(IR_DENSITY) IR_LIMIT=2.1 \
+	IR_DESIGN=$(ROW)/pdn.odb IR_SOURCES=$(ROW)/sources.csv IR_DENSITY=$(IR_DENSITY) IR_LIMIT=1.95 \
 	  IR_OUT=$(ROW)/ir $(call layout,$(ROW),scripts/ir_map.tcl,$(ROW)/ir.log)
 
 ir-tile: $(TILE)/placed.odb $(ROW)/tile_sources.csv
-	IR_DESIGN=$(TILE)/placed.odb IR_SOURCES=$(ROW)/tile_sources.csv IR_DENSITY=$(IR_DENSITY) IR_LIMIT=0.3 \
+	IR_DESIGN=$(TILE)/placed.odb IR_SOURCES=$(ROW)/tile_sources.csv IR_DENSITY=$(IR_DENSITY) IR_LIMIT=0.45 \
 	  IR_OUT=$(TILE)/ir $(call layout,$(TILE),scripts/ir_map.tcl,$(TILE)/ir.log)
 
 # signoff's [power] tables follow the grid; refresh them after a change to it.

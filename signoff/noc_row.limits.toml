@@ -62,7 +62,7 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [limits]
-ir_drop_pct = 2.1              # row share of 2.4% at the workload's power, which is 3% at 1.25 times it
+ir_drop_pct = 1.95             # row share of 2.4% at the workload's power (3% at 1.25 times it); the tile has 0.45%
 
 [routing]
 top_layer = "M7"

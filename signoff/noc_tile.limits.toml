@@ -17,7 +17,7 @@ period_ns = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.025]
 
 [limits]
-ir_drop_pct = 0.3              # tile share of 2.4% at the workload's power, which is 3% at 1.25 times it
+ir_drop_pct = 0.45             # tile share of 2.4% at the workload's power (3% at 1.25 times it); the row has 1.95%
 
 [routing]
 top_layer = "M5"
