@@ -38,7 +38,7 @@ $(ROW)/synth.v: $(ROW)/stamp.synth
 # TILE LAYOUT THROUGH PLACEMENT
 # One session a stage, each from the checkpoint of the one before. A stage
 # reruns when the content of its inputs changes.
-TILE_COMMON := flow/load.tcl flow/kit.tcl flow/tile_config.tcl constraints/noc_tile.func.sdc \
+TILE_COMMON := flow/load.tcl flow/extract.tcl flow/kit.tcl flow/tile_config.tcl constraints/noc_tile.func.sdc \
   $(wildcard $(FLOW_HOOKS)/*.tcl) "$(TOOL_VERSIONS)"
 
 # $(call tile_stage,STAGE,INPUT,OUTPUT,MORE)

@@ -881,6 +881,46 @@ through the FIFO read and the crossbar to the tile edge gets
 709 - 25 - 35.5 - 100 - 80 = about 470 ps, where 80 ps is the grant register's
 clock-to-output (estimate).
 
+Parasitics
+~~~~~~~~~~
+
+Sign-off extracts each layout with the open layout tool, which keeps every
+straight piece of metal as one resistor with its capacitance at both ends.
+Up to release 1.0 the flow used the router's own extraction, which splits
+wires into pieces of at most 50 ohm. Totals agree, but a long wire as one
+section hands the next stage a slower edge. On the routed row of release 1.0
+the two differ as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS
+     - flow's extraction
+     - sign-off's extraction
+   * - trunk stage of about 200 um (``noc_clk_trunk_0`` to ``_1``)
+     - 77.6 ps, 168 ps slew at the next repeater
+     - 92.9 ps, 216 ps slew
+   * - tile clock pins, mean (spread)
+     - 594.3 ps (34.9 ps)
+     - 721.4 ps (43.6 ps)
+   * - T
+     - 771.7 ps
+     - 900.7 ps
+   * - tile's own tree, largest difference at a flop
+     - 1.7 ps
+     - reference
+
+The tile has no long wire, so its figures agreed. Since then the flow extracts
+every routed layout as sign-off does, from its DEF with the kit's rules and the
+via resistances of the platform's RC script, and all timing after routing
+reads that: the ECO's repairs, the views, the figures and the own checks.
+
+The flow's parasitics must agree with sign-off's within 2 ps or 1% of
+sign-off's value, whichever is larger. This is judged at every clock sink (late
+arrival at SS) and at every sink of a data net whose pins span 100 um at the
+row or 50 um at the tile (the stage delay from the driving cell's inputs).
+``make parasitics-check`` times both, and the own checks judge the result.
+
 Clock insertion and port windows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -928,6 +968,49 @@ at SS, is the largest of the three corners:
      - 66 / 79 / 92 ps
      - 192 ps
      - 100 ps
+
+The table below gives each term on sign-off's parasitics (section
+Parasitics), as release 1.0 measured it with ``scripts/row_figures.tcl`` at
+each corner, and the target of release 1.1. The spread s of the tile pins
+about their mean costs s / 2 on each side, and the lower bounds are stated at
+SS with the padding's ratios of 1.37 (TT) and 1.8 (FF). T at TT and FF keeps
+release 1.0's ratios to SS (1.16 and 1.28), lower than the 1.2 and 1.4 taken
+above, because the tree is mostly wire.
+
+.. list-table:: Window of d at SS for a Y input on sign-off's parasitics (local: upper bound 100 ps higher)
+   :header-rows: 1
+
+   * - term
+     - release 1.0, SS / TT / FF
+     - target, SS / TT / FF
+   * - T
+     - 900.7 / 773.6 / 706.0 ps
+     - 700 / 601 / 549 ps
+   * - OCV, 0.1 T
+     - 90.1 / 77.4 / 70.6 ps
+     - 70.0 / 60.1 / 54.9 ps
+   * - spread s of the tile pins
+     - 43.6 / 40.3 / 38.6 ps
+     - 15 ps at each corner
+   * - uncertainty, setup time, input delay
+     - 25 ps setup and 8 ps hold uncertainty, 42 ps setup and 5 ps hold
+       time, input delay 390 ps late and 0 early
+     - the same
+   * - upper bound from setup at SS
+     - 133.5 ps
+     - 166.2 ps
+   * - lower bound from hold at SS / TT / FF
+     - 131.4 / 159.4 / 195.0 ps
+     - 95.3 / 116.2 / 142.9 ps
+   * - window
+     - -61.5 ps
+     - +23.3 ps
+
+Release 1.0 missed by about 60 ps in this model, which matches its sign-off
+misses in kind (setup at SS and hold at FF and TT on these ports). The targets
+are met only together: T at 700 ps with the spread of release 1.0 leaves
+-12.6 ps, and a spread of 15 ps at the T of release 1.0 leaves -26.0 ps. The window
+left must still hold the spread of d over the bits of a port.
 
 The window must also hold the spread of the port registers' clocks about the
 mean and the spread of d over the bits of a port, so the routed row, with its

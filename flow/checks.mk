@@ -1,4 +1,4 @@
-.PHONY: figures-row own-checks
+.PHONY: figures-row own-checks parasitics-check
 
 # ROW FIGURES
 # SLVT share of the row's own cells, outline, channels and end regions from the
@@ -13,6 +13,30 @@ $(TILE)/figures.tsv: $(TILE)/figures.txt ;
 figures-row: $(ROW)/figures.tsv
 	cat $(ROW)/figures.txt
 
+# PARASITICS AGAINST SIGN-OFF'S
+# Arrivals at SS at every clock sink and stages of the long data nets, timed
+# once on the flow's final parasitics and once on those that sign-off extracted
+# from the same layout. The tolerance is the plan's (section Parasitics).
+SIGNOFF_OUT ?= build/signoff
+PARASITICS_TOLERANCE := --ps 2 --percent 1
+arrivals = ARRIVALS_LEVEL=$(1) ARRIVALS_LONG_UM=$(if $(filter tile,$(1)),50,100) ARRIVALS_SPEF=$(2) ARRIVALS_OUT=$(3) FLOW_TILE=$(TILE) \
+  $(call layout,$(4),scripts/parasitic_arrivals.tcl,$(basename $(3)).log)
+
+$(TILE)/arrivals_flow.tsv: $(TILE)/final.odb $(TILE)/final.spef scripts/parasitic_arrivals.tcl
+	$(call arrivals,tile,$(TILE)/final.spef,$@,$(TILE))
+$(TILE)/arrivals_signoff.tsv: $(TILE)/final.odb $(SIGNOFF_OUT)/noc_tile/parasitics/SS.spef scripts/parasitic_arrivals.tcl
+	$(call arrivals,tile,$(SIGNOFF_OUT)/noc_tile/parasitics/SS.spef,$@,$(TILE))
+$(ROW)/arrivals_flow.tsv: $(ROW)/final.odb $(ROW)/final.spef $(TILE)/noc_tile_SS.lib scripts/parasitic_arrivals.tcl
+	$(call arrivals,row,$(ROW)/final.spef,$@,$(ROW))
+$(ROW)/arrivals_signoff.tsv: $(ROW)/final.odb $(SIGNOFF_OUT)/noc_row/parasitics/SS.spef $(TILE)/noc_tile_SS.lib scripts/parasitic_arrivals.tcl
+	$(call arrivals,row,$(SIGNOFF_OUT)/noc_row/parasitics/SS.spef,$@,$(ROW))
+
+%/parasitics.tsv: %/arrivals_flow.tsv %/arrivals_signoff.tsv scripts/compare_parasitics.py
+	scripts/compare_parasitics.py --flow $*/arrivals_flow.tsv --signoff $*/arrivals_signoff.tsv $(PARASITICS_TOLERANCE) \
+	  --level $(if $(findstring noc_row,$*),row,tile) --out $*/parasitics.txt --table $@
+
+parasitics-check: $(TILE)/parasitics.tsv $(ROW)/parasitics.tsv
+
 # TARGETS
 # Every figure that sign-off does not judge against its target, one PASS or
 # FAIL line each. CHECK_LIMITS takes FIGURE:least=VALUE or FIGURE:most=VALUE
@@ -20,6 +44,8 @@ figures-row: $(ROW)/figures.tsv
 CHECK_LIMITS ?=
 OWN_CHECKS := build/own_checks.txt
 
-own-checks: $(TILE)/figures.tsv $(ROW)/figures.tsv $(FLAT_FINAL)/flat_timing.rpt scripts/check_targets.py
+own-checks: $(TILE)/figures.tsv $(ROW)/figures.tsv $(FLAT_FINAL)/flat_timing.rpt $(TILE)/parasitics.tsv $(ROW)/parasitics.tsv \
+  scripts/check_targets.py
 	scripts/check_targets.py --tile $(TILE)/figures.tsv --row $(ROW)/figures.tsv --flat $(FLAT_FINAL) \
+	  --parasitics $(TILE)/parasitics.tsv --parasitics $(ROW)/parasitics.tsv \
 	  $(addprefix --set ,$(CHECK_LIMITS)) | tee $(OWN_CHECKS)

@@ -25,6 +25,29 @@ proc stage_hook {stage} {
   }
 }
 
+# SIGN-OFF'S PARASITICS
+# The router's own extraction splits a long wire into pieces of at most 50 ohm,
+# while sign-off's keeps each straight piece of metal whole and reads a 200 um
+# clock stage about 15 ps slower. Every figure and repair on routed wires reads
+# the extraction of the layout's DEF by the open layout tool instead, as
+# sign-off runs it. Extra LEFs (a block's abstract) follow the kit's.
+proc extract_spef {def spef args} {
+  set lefs [concat [list $::kit_tech_lef] $::kit_cell_lefs $args]
+  set extractor [expr {[info exists ::env(FLOW_EXTRACTOR)] ? $::env(FLOW_EXTRACTOR) : "openroad -no_splash -no_init -exit"}]
+  set log [file rootname $spef].extract.log
+  file delete -force $spef
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_LEFS) $lefs
+  set ::env(EXTRACT_SPEF) $spef
+  if {[catch {exec {*}$extractor -threads $::flow_threads flow/extract.tcl >& $log} message]} {
+    error "extraction of $def failed ($message), see $log"
+  }
+  if {![file isfile $spef] || [file size $spef] == 0} {
+    error "extraction of $def wrote no parasitics, see $log"
+  }
+  read_spef $spef
+}
+
 # The repairs after the tree move cells, flops among them, and a leaf buffer
 # then drives flops that have drifted apart. Every cell on a clock net, from
 # the tree's buffers to the flops, is locked through such a repair.

@@ -4,7 +4,7 @@
 # One session a stage, each from the checkpoint of the one before, rerun when the
 # content of its inputs changes. The tile enters as its abstract and slow view.
 ROW_TILE_VIEWS := $(TILE)/noc_tile.lef $(TILE)/noc_tile_SS.lib
-ROW_COMMON := flow/load.tcl flow/kit.tcl flow/tile_config.tcl flow/row_setup.tcl \
+ROW_COMMON := flow/load.tcl flow/extract.tcl flow/kit.tcl flow/tile_config.tcl flow/row_setup.tcl \
   constraints/noc_row.func.sdc $(ROW_TILE_VIEWS) $(wildcard $(FLOW_HOOKS)/row_*.tcl) "$(TOOL_VERSIONS)"
 
 # $(call row_stage,STAGE,INPUT,OUTPUT,MORE)

@@ -51,9 +51,7 @@ if {$drc_count || $antenna_count} {
 }
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
-write_spef $build/routed.spef
-read_spef $build/routed.spef
+extract_spef $build/routed.def $build/routed.spef $tile_views/noc_tile.lef
 clock_reports droute
 report_checks -path_delay max -corner SS -group_path_count 20 -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 1 > $build/droute_paths.txt
 report_checks -path_delay min -corner SS -group_path_count 5 -digits 1 > $build/droute_hold_SS.txt

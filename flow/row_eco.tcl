@@ -389,9 +389,7 @@ write_verilog $build/final.v
 write_sdc -digits 3 $build/final.sdc
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef $build/final.spef
+extract_spef $build/final.def $build/final.spef $tile_views/noc_tile.lef
 clock_reports final
 report_checks -path_delay max -corner SS -group_path_count 20 -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 1 > $build/final_paths.txt
 report_checks -path_delay min -corner SS -group_path_count 5 -digits 1 > $build/final_hold_SS.txt

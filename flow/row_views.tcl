@@ -6,9 +6,7 @@ read_db $build/final.odb
 # PARASITICS
 # The kit has one set of extraction rules, so every corner's SPEF carries the
 # same RC and the corners differ only by their Liberty.
-extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
-write_spef $build/noc_row_$corner.spef
-read_spef $build/noc_row_$corner.spef
+extract_spef $build/final.def $build/noc_row_$corner.spef $tile_views/noc_tile.lef
 
 # TIMING VIEW
 # Written from the functional constraints less set_driving_cell, which would

@@ -21,9 +21,8 @@ set_propagated_clock [all_clocks]
 source $kit_rc_script
 
 # PARASITICS
-extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
-write_spef $build/noc_tile_$corner.spef
-read_spef $build/noc_tile_$corner.spef
+write_def $build/noc_tile_$corner.def
+extract_spef $build/noc_tile_$corner.def $build/noc_tile_$corner.spef
 
 # VIEWS
 # One corner is loaded in each session, so that no view takes another

@@ -36,10 +36,8 @@ stage_checks droute
 write_db $build/routed.odb
 
 # TIMING ON EXTRACTED WIRES
-# The timer takes the extracted wires through the SPEF.
-extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
-write_spef $build/routed.spef
-read_spef $build/routed.spef
+write_def $build/routed.def
+extract_spef $build/routed.def $build/routed.spef
 report_checks -path_delay max -corner SS -group_path_count 20 -fields {fanout capacitance slew} -digits 1 > $build/droute_paths.txt
 report_checks -path_delay min -corner SS -group_path_count 5 -digits 1 > $build/droute_hold_SS.txt
 report_checks -path_delay min -corner FF -group_path_count 5 -digits 1 > $build/droute_hold_FF.txt

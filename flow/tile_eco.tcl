@@ -112,9 +112,7 @@ write_verilog $build/final.v
 write_sdc -digits 3 $build/final.sdc
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef $build/final.spef
+extract_spef $build/final.def $build/final.spef
 report_clock_skew -setup -digits 1 > $build/final_skew.txt
 report_clock_skew -hold -digits 1 >> $build/final_skew.txt
 report_clock_latency -digits 1 > $build/final_latency.txt

@@ -19,13 +19,21 @@ TARGETS = [
     ("row skew at the tile pins, SS", "row_tile_pin_skew", None, 51.0, "ps", "row_clock"),
     ("row skew, row registers and tile interiors, SS", "row_register_skew", None, 60.0, "ps", None),
 ]
+for level in ("tile", "row"):
+    for kind in ("clock", "data"):
+        TARGETS.append((f"{level} parasitics against sign-off's, {kind} sinks over the tolerance",
+                        f"{level}_parasitics_{kind}_over", None, 0.0, "count", None))
+    TARGETS.append((f"{level} parasitics against sign-off's, sinks timed in one only",
+                    f"{level}_parasitics_unmatched", None, 0.0, "count", None))
 for mode in ("func", "shift"):
     TARGETS.append((f"flat setup WNS, {mode} at SS", f"flat_setup_{mode}_SS", 0.0, None, "ps", "flat_timing"))
     for corner in ("SS", "FF"):
         TARGETS.append((f"flat hold WNS, {mode} at {corner}", f"flat_hold_{mode}_{corner}", 0.0, None, "ps", "flat_timing"))
 
 # Figures printed beside the targets, judged by none.
-NOTES = ["tile_insertion_min", "tile_insertion_max", "row_channel_min", "row_west_end", "row_east_end",
+NOTES = ["tile_parasitics_clock_worst", "tile_parasitics_data_worst", "row_parasitics_clock_worst",
+         "row_parasitics_data_worst", "tile_parasitics_clock_sinks", "tile_parasitics_data_sinks",
+         "row_parasitics_clock_sinks", "row_parasitics_data_sinks", "tile_insertion_min", "tile_insertion_max", "row_channel_min", "row_west_end", "row_east_end",
          "row_band_south", "row_band_north", "row_tile_pin_min", "row_tile_pin_max", "row_register_min",
          "row_register_max", "row_tile_depth"]
 
@@ -79,6 +87,8 @@ def main():
     parser.add_argument("--tile", type=pathlib.Path, required=True, help="tile figures.tsv")
     parser.add_argument("--row", type=pathlib.Path, required=True, help="row figures.tsv")
     parser.add_argument("--flat", type=pathlib.Path, required=True, help="flat timing folder")
+    parser.add_argument("--parasitics", type=pathlib.Path, action="append", default=[],
+                        help="a table of compare_parasitics.py")
     parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("signoff/pending"))
     parser.add_argument("--set", action="append", default=[], metavar="FIGURE:least|most=VALUE",
                         help="another limit for one run")
@@ -87,6 +97,7 @@ def main():
     figures = {}
     problems = [problem for problem in (read_table(args.tile, figures), read_table(args.row, figures)) if problem]
     problems += read_flat(args.flat, figures)
+    problems += [problem for problem in (read_table(path, figures) for path in args.parasitics) if problem]
     for problem in problems:
         print(f"ERROR  {problem}")
 

@@ -6,9 +6,8 @@ set ::clock_tree_built 1
 read_sdc constraints/noc_tile.func.sdc
 set_propagated_clock [all_clocks]
 source $kit_rc_script
-extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
-write_spef $build/figures.spef
-read_spef $build/figures.spef
+write_def $build/figures.def
+extract_spef $build/figures.def $build/figures.spef
 
 # CELLS BY THRESHOLD
 # Logic cells only: fillers, decaps (both CORE SPACER) and taps are counted
