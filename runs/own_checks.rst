@@ -207,18 +207,8 @@ Runs
 stamps name an older ``signoff/pending``, and the row's stamps from its scan
 stage lack the stage hook ``tools/hooks/row_place.tcl``. The scripts were
 therefore run on their own, then through their rules with the final
-databases marked old (``-o``):
-
-.. code-block:: none
-
-   FIGURES_OUT=build/noc_tile/figures.txt FLOW_BUILD=build/noc_tile FLOW_HOOKS=tools/hooks \
-     laypnr -no_init -no_splash -threads 4 -exit scripts/tile_figures.tcl
-   FLOW_TILE=build/noc_tile FIGURES_OUT=build/noc_row/figures.txt FLOW_BUILD=build/noc_row FLOW_HOOKS=tools/hooks \
-     laypnr -no_init -no_splash -threads 4 -exit scripts/row_figures.tcl
-   (the four flat sessions and the report, as make -n flat-timing prints them)
-   make figures-row figures-tile own-checks -o build/noc_row/final.odb -o build/noc_row/final.def \
-     -o build/noc_row/final.spef -o build/noc_tile/noc_tile_SS.lib -o build/noc_tile/final.odb \
-     -o build/noc_tile/figures.tsv -o build/noc_row/figures.tsv -o build/flat_timing/flat_timing.rpt
+databases marked old (``-o``). The commands, with the router's command line,
+stand in the tools notes (Tools, section Own checks run by hand).
 
 The row's figures take 3 s. The flat sessions gave the same slack as the
 committed report, 23 to 33 s of timing each.
