@@ -39,7 +39,7 @@ $(ROW)/synth.v: $(ROW)/stamp.synth
 # One session a stage, each from the checkpoint of the one before. A stage
 # reruns when the content of its inputs changes.
 TILE_COMMON := flow/load.tcl flow/extract.tcl flow/kit.tcl flow/tile_config.tcl constraints/noc_tile.func.sdc \
-  $(wildcard $(FLOW_HOOKS)/*.tcl) "$(TOOL_VERSIONS)"
+  $(filter-out $(FLOW_HOOKS)/row_%,$(wildcard $(FLOW_HOOKS)/*.tcl)) "$(TOOL_VERSIONS)"
 
 # $(call tile_stage,STAGE,INPUT,OUTPUT,MORE)
 define tile_stage

@@ -1150,6 +1150,43 @@ plus the tile's own insertion delay, 238.4 ps at SS in its view). The chains
 are sized on placement estimates, so that two runs of the same placement give
 the same tree.
 
+Wire, spacing and balance on sign-off's parasitics
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The table above rests on placement estimates. On sign-off's extraction of the
+routed row of release 1.0 the tree behaved differently in three ways.
+
+* Other nets on the tracks beside the tree made up 55 to 75% of its wires'
+  capacitance (``noc_clk_h2_2``: 76.7 fF, 54.9 fF of it coupling), and the
+  share moved with every re-route. Between the builds of 37a0ccb and release
+  1.0 the run on the track beside the trunk and H-tree fell from 2,245 to
+  946 um, and the tile pins moved 96 ps, with no change to the tree itself.
+  The spread of 43.6 ps came from the same source: the west half of the tree
+  shares the band with the configuration and scan fan-out from the west end.
+* A stage's delay per micron is nearly flat between 100 and 200 um:
+  200 um stages took 81 to 110 ps (0.41 to 0.55 ps/um, input slew 27 to
+  200 ps), and the 100 um tile feeds 42 to 47 ps at 27 ps input slew
+  (0.42 to 0.47 ps/um), about 0.50 ps/um with a chain's slew. Shorter spacing
+  therefore buys nothing, and the repeaters stay one pitch apart.
+* Wide wire (0.160 um, a fifth of the resistance) would take about 50 ps off
+  each 200 um stage by the model above, but the router does not keep a wide
+  rule on M6 and M7: with one, it moved the trunk and H-tree to M4 and M5 at
+  the least width, and the tile pins came 110 to 164 ps later.
+
+The tree therefore keeps its wire and spacing and gets room instead. Its nets
+(trunk, H-tree and feeds) carry a routing rule with 0.096 um spacing on M6
+and M7, one free track on each side, and are routed first. On the same
+placement this took the routed tile pins from 754 to 876 ps to 565 to 595 ps
+(late arrivals at SS, sign-off's extraction) and their coupling from up to
+78 fF to up to 28 fF a net.
+
+The tile pins are then balanced at the end of the row's ECO, on the final
+extraction, by threshold flavour alone: from the first level of the H-tree
+down, a buffer whose tiles all arrive before the latest pin takes the next
+slower flavour (SLVT, LVT, RVT) while none of its tiles passes the latest pin
+by more than 2 ps. A change of flavour keeps the cell's size, pins and wires,
+so nothing is routed again. The target spread is 15 ps at SS.
+
 Size parameter
 --------------
 

@@ -382,6 +382,90 @@ foreach net [$block getNets] {
 }
 puts "row_eco: $renamed nets renamed apart from the cells that drive them"
 
+write_def $build/final.def
+extract_spef $build/final.def $build/final.spef $tile_views/noc_tile.lef
+
+# TILE PINS ON EXTRACTED WIRES
+# The re-route above moves the tree's wires against their neighbours, so the
+# pins of the tiles are balanced last, on the final extraction. The tree's
+# buffers stand where the tree stage put them, and a change of threshold
+# flavour keeps every cell's size, pins and wires, so the layout is written
+# again and nothing is routed. From the top of the H-tree down, a buffer whose tiles all
+# arrive early against the latest pin takes the next slower flavour, and keeps
+# it when none of its tiles then passes the latest pin by more than
+# pin_tolerance.
+set pin_tolerance 2.0
+proc tile_pin_arrivals {} {
+  set arrivals [dict create]
+  foreach tile [tiles] {
+    dict set arrivals [$tile getName] [mean_arrival [$tile getName]/noc_clk]
+  }
+  return $arrivals
+}
+proc tiles_below {inst} {
+  set below {}
+  set pending [list [[$inst findITerm Y] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        set load [$iterm getInst]
+        if {[[$load getMaster] getName] eq "noc_tile"} {
+          lappend below [$load getName]
+        } elseif {[regexp {^noc_clk_(h1|h2|h3|tile)_} [$load getName]]} {
+          lappend pending [[$load findITerm Y] getNet]
+        }
+      }
+    }
+  }
+  return $below
+}
+set slower {SL L L R}
+set arrivals [tile_pin_arrivals]
+set pin_lines [list [format "tile pins before: %s" [join [lmap {name value} $arrivals {format "%s %.1f" $name $value}] ", "]]]
+foreach level {h1 h2 h3 tile} {
+  set buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^noc_clk_${level}_\\d+\$" [$inst getName]]} {
+      lappend buffers $inst
+    }
+  }
+  foreach inst [lsort -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $buffers] {
+    set below [tiles_below $inst]
+    if {![llength $below]} {
+      error "row_eco: no tile below [$inst getName]"
+    }
+    while {1} {
+      set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour] || $flavour eq "R"} {
+        break
+      }
+      set next $stem[dict get $slower $flavour]
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      replace_cell [$inst getName] $next
+      set trial [tile_pin_arrivals]
+      set over [tcl::mathfunc::max {*}[lmap name $below {expr {[dict get $trial $name] - $latest}}]]
+      if {$over > $pin_tolerance} {
+        replace_cell [$inst getName] $master
+      }
+      $inst setDoNotTouch $held
+      if {$over > $pin_tolerance} {
+        break
+      }
+      set arrivals $trial
+      lappend pin_lines [format "%s %s to %s" [$inst getName] $master $next]
+    }
+  }
+}
+set arrivals [tile_pin_arrivals]
+set values [dict values $arrivals]
+lappend pin_lines [format "tile pins after: %s" [join [lmap {name value} $arrivals {format "%s %.1f" $name $value}] ", "]]
+lappend pin_lines [format "spread %.1f ps" [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+write_summary $build/eco_tile_pins.txt $pin_lines
+
 row_checks row_eco
 write_db $build/final.odb
 write_def $build/final.def

@@ -21,6 +21,17 @@ set_routing_layers -signal $row_layers -clock M6-M7
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.5
 
+# CLOCK SPACING
+# Other nets on the tracks beside the tree's long M6 wires made up 55 to 75% of
+# their capacitance, and the ECO's re-route alone moved the tile pins by 60 ps.
+# With one free track on each side of the trunk, the H-tree and the feeds, the
+# routed tile pins came 190 to 280 ps earlier on sign-off's extraction and kept
+# to a spread of 30 ps (run record Row clock tree spacing).
+create_ndr -name clock_spaced -spacing {M6 0.096 M7 0.096}
+foreach net [clock_tree_nets] {
+  assign_ndr -ndr clock_spaced -net [$net getName]
+}
+
 # GLOBAL ROUTE
 # The route fails on any overflow that is left.
 global_route -congestion_report_file $build/groute_congestion.rpt

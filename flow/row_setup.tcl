@@ -68,6 +68,21 @@ proc row_checks {stage} {
   }
 }
 
+# The trunk, the H-tree and the feeds of the tiles and taps, by the names that
+# the tree stage gives their buffers (the ECO adds _net to the net names).
+proc clock_tree_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[regexp {^noc_clk_(centre|(trunk|h1|h2|h3|tile|feed)_)} [$net getName]]} {
+      lappend nets $net
+    }
+  }
+  if {[llength $nets] < 25} {
+    error "clock_tree_nets: [llength $nets] nets of the row's tree found"
+  }
+  return $nets
+}
+
 # Repair buffers placed within a channel of their driver's fence join that fence, so
 # that the legalizer keeps them beside it. A buffer driven by a tile pin joins the
 # fence of its loads where they share one. Repeaters over a tile stay free and go to
