@@ -1,3 +1,6 @@
 # laypnr's detailed_route stops at this limit, with what is left counted by the
 # stage.
 lappend route_options -droute_time_limit 1200
+
+# The tree's nets give way last to the nets that the ECO routes again.
+lappend route_options -first_nets [lmap net [clock_tree_nets] {$net getName}]
