@@ -33,16 +33,22 @@ set outside [at_mean_arrival noc_clk]
 #   input early =      0 + w(FF) + 0.95 (T + L) - 1.05 T - 0.95 L =      w - 0.10 T(FF)
 #
 # Outputs mirror it: the row allows budget + w + 0.10 T late, and wants the data
-# held 0.10 T - w past the edge at FF. The row's tree reaches our pin at 517 ps at
-# SS and 400 ps at FF, extracted (run record Row clock tree). The wire is 20 ps at
-# SS with the row's port buffer and 5 ps at FF without it.
-set tile_pin_latency_ss 517
-set tile_pin_latency_ff 400
+# held 0.10 T - w past the edge at FF. A tile whose pin stands half the spread s
+# of the tile pins before their mean loses s / 2 of setup, and one that stands
+# after it s / 2 of hold, so the windows take s / 2 on each side. T and s are the
+# row's tree as built, on sign-off's extraction (figures-row at SS and FF); the
+# own checks fail when the built tree leaves them by more than 10 ps (mean) or
+# 4 ps (spread). The wire is 20 ps at SS with the row's port buffer and 5 ps at
+# FF without it.
+set tile_pin_latency_ss 623
+set tile_pin_latency_ff 493
+set tile_pin_spread_ss 4
+set tile_pin_spread_ff 14
 set port_wire_ss 20
 set port_wire_ff 5
 set ocv_share 0.10             ;# 1.05 late less 0.95 early
-set row_ocv_late [expr {$port_wire_ss + $ocv_share * $tile_pin_latency_ss}]
-set row_ocv_early [expr {$port_wire_ff - $ocv_share * $tile_pin_latency_ff}]
+set row_ocv_late [expr {$port_wire_ss + $ocv_share * $tile_pin_latency_ss + $tile_pin_spread_ss / 2.0}]
+set row_ocv_early [expr {$port_wire_ff - $ocv_share * $tile_pin_latency_ff - $tile_pin_spread_ff / 2.0}]
 set y_late [expr {390 + $row_ocv_late}]
 set local_late [expr {285 + $row_ocv_late}]
 

@@ -48,6 +48,19 @@ proc extract_spef {def spef args} {
   read_spef $spef
 }
 
+# SLVT HOLD PADDING
+# Hold padding at FF costs setup at SS by its SS-to-FF delay ratio, which is
+# lowest in SLVT (1.60 to 1.67 for BUFx2 and BUFx4 against 1.86 to 1.90 in
+# RVT). Setup repair pads hold as well, so both repairs run with the RVT and
+# LVT buffers barred, and the bar is lifted after them.
+proc with_slvt_buffers {script} {
+  set barred [get_lib_cells {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}]
+  set_dont_use $barred
+  catch {uplevel 1 $script} message options
+  unset_dont_use $barred
+  return -options $options $message
+}
+
 # The repairs after the tree move cells, flops among them, and a leaf buffer
 # then drives flops that have drifted apart. Every cell on a clock net, from
 # the tree's buffers to the flops, is locked through such a repair.

@@ -49,11 +49,13 @@ unset_case_analysis [get_ports scan_en]     ;# scan_en tree slew, as at placemen
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 set clock_cells [hold_clock_cells]
-repair_timing -setup
 # Hold comes first. The Y and local inputs' window is narrower than their
 # padding for FF costs at SS (plan, section Clock insertion and port windows),
 # and a hold miss fails at every clock rate, so their padding may cost setup.
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+with_slvt_buffers {
+  repair_timing -setup
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+}
 detailed_placement
 release_cells $clock_cells
 check_placement

@@ -40,8 +40,10 @@ unset_case_analysis [get_ports scan_en]     ;# scan_en tree slew, as at placemen
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 set clock_cells [hold_clock_cells]
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations   ;# hold first, as in the tree stage
+with_slvt_buffers {
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations   ;# hold first, as in the tree stage
+}
 
 set locked {}
 foreach inst [$block getInsts] {
