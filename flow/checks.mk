@@ -8,6 +8,10 @@ $(ROW)/figures.tsv: $(ROW)/final.odb $(ROW)/final.def $(ROW)/final.spef $(TILE)/
 	FLOW_TILE=$(TILE) FIGURES_OUT=$(ROW)/figures.txt $(call layout,$(ROW),scripts/row_figures.tcl,$(ROW)/figures.log)
 
 $(ROW)/figures.txt: $(ROW)/figures.tsv ;
+
+# The tile pins at FF, against the tile's hold windows.
+$(ROW)/figures_FF.tsv: $(ROW)/final.odb $(ROW)/final.def $(ROW)/final.spef $(TILE)/noc_tile_FF.lib scripts/row_figures.tcl
+	FIGURES_CORNER=FF FLOW_TILE=$(TILE) FIGURES_OUT=$(ROW)/figures_FF.txt $(call layout,$(ROW),scripts/row_figures.tcl,$(ROW)/figures_FF.log)
 $(TILE)/figures.tsv: $(TILE)/figures.txt ;
 
 figures-row: $(ROW)/figures.tsv
@@ -37,6 +41,21 @@ $(ROW)/arrivals_signoff.tsv: $(ROW)/final.odb $(SIGNOFF_OUT)/noc_row/parasitics/
 
 parasitics-check: $(TILE)/parasitics.tsv $(ROW)/parasitics.tsv
 
+# TREE AFTER ITS ROUTE
+# The trunk, the H-tree and the feeds are routed first and give way last. Their
+# lengths on each layer after the detailed route and in the final layout must
+# agree within 2 um or 2%.
+clock_nets = CLOCK_NETS_DESIGN=$(2) CLOCK_NETS_OUT=$(3) FLOW_TILE=$(TILE) \
+  $(call layout,$(ROW),scripts/clock_nets.tcl,$(basename $(3)).log)
+
+$(ROW)/clock_nets_routed.tsv: $(ROW)/routed.odb scripts/clock_nets.tcl
+	$(call clock_nets,routed,$(ROW)/routed.odb,$@)
+$(ROW)/clock_nets_final.tsv: $(ROW)/final.odb scripts/clock_nets.tcl
+	$(call clock_nets,final,$(ROW)/final.odb,$@)
+$(ROW)/clock_route.tsv: $(ROW)/clock_nets_routed.tsv $(ROW)/clock_nets_final.tsv scripts/compare_clock_nets.py
+	scripts/compare_clock_nets.py --before $(ROW)/clock_nets_routed.tsv --after $(ROW)/clock_nets_final.tsv \
+	  --out $(ROW)/clock_route.txt --table $@
+
 # TARGETS
 # Every figure that sign-off does not judge against its target, one PASS or
 # FAIL line each. CHECK_LIMITS takes FIGURE:least=VALUE or FIGURE:most=VALUE
@@ -44,8 +63,10 @@ parasitics-check: $(TILE)/parasitics.tsv $(ROW)/parasitics.tsv
 CHECK_LIMITS ?=
 OWN_CHECKS := build/own_checks.txt
 
-own-checks: $(TILE)/figures.tsv $(ROW)/figures.tsv $(FLAT_FINAL)/flat_timing.rpt $(TILE)/parasitics.tsv $(ROW)/parasitics.tsv \
+own-checks: $(TILE)/figures.tsv $(ROW)/figures.tsv $(ROW)/figures_FF.tsv $(FLAT_FINAL)/flat_timing.rpt \
+  $(TILE)/parasitics.tsv $(ROW)/parasitics.tsv $(ROW)/clock_route.tsv constraints/noc_tile.func.sdc \
   scripts/check_targets.py
 	scripts/check_targets.py --tile $(TILE)/figures.tsv --row $(ROW)/figures.tsv --flat $(FLAT_FINAL) \
-	  --parasitics $(TILE)/parasitics.tsv --parasitics $(ROW)/parasitics.tsv \
+	  --row-ff $(ROW)/figures_FF.tsv --tile-sdc constraints/noc_tile.func.sdc \
+	  --parasitics $(TILE)/parasitics.tsv --parasitics $(ROW)/parasitics.tsv --parasitics $(ROW)/clock_route.tsv \
 	  $(addprefix --set ,$(CHECK_LIMITS)) | tee $(OWN_CHECKS)

@@ -25,13 +25,25 @@ for level in ("tile", "row"):
                         f"{level}_parasitics_{kind}_over", None, 0.0, "count", None))
     TARGETS.append((f"{level} parasitics against sign-off's, sinks timed in one only",
                     f"{level}_parasitics_unmatched", None, 0.0, "count", None))
+TARGETS.append(("row tree after its route, nets moved in the final layout", "row_tree_moved", None, 0.0, "count", None))
+# The tile's windows rest on the row's tree as built: its pins' mean at SS and
+# FF within WINDOW_MARGIN of the latencies in the tile's constraints, and their
+# spread at most the spread there plus SPREAD_MARGIN (plan, section Clock
+# insertion and port windows).
+WINDOW_MARGIN = 10.0
+SPREAD_MARGIN = 4.0
+for corner in ("SS", "FF"):
+    TARGETS.append((f"row tile pins at {corner} against the tile's constraints, mean less latency",
+                    f"window_latency_{corner}", -WINDOW_MARGIN, WINDOW_MARGIN, "ps", None))
+    TARGETS.append((f"row tile pins at {corner} against the tile's constraints, spread less spread",
+                    f"window_spread_{corner}", None, SPREAD_MARGIN, "ps", None))
 for mode in ("func", "shift"):
     TARGETS.append((f"flat setup WNS, {mode} at SS", f"flat_setup_{mode}_SS", 0.0, None, "ps", "flat_timing"))
     for corner in ("SS", "FF"):
         TARGETS.append((f"flat hold WNS, {mode} at {corner}", f"flat_hold_{mode}_{corner}", 0.0, None, "ps", "flat_timing"))
 
 # Figures printed beside the targets, judged by none.
-NOTES = ["tile_parasitics_clock_worst", "tile_parasitics_data_worst", "row_parasitics_clock_worst",
+NOTES = ["row_tree_nets", "row_tree_largest_change", "tile_parasitics_clock_worst", "tile_parasitics_data_worst", "row_parasitics_clock_worst",
          "row_parasitics_data_worst", "tile_parasitics_clock_sinks", "tile_parasitics_data_sinks",
          "row_parasitics_clock_sinks", "row_parasitics_data_sinks", "tile_insertion_min", "tile_insertion_max", "row_channel_min", "row_west_end", "row_east_end",
          "row_band_south", "row_band_north", "row_tile_pin_min", "row_tile_pin_max", "row_register_min",
@@ -68,6 +80,24 @@ def read_flat(folder, figures):
     return problems
 
 
+def read_windows(sdc, figures):
+    """Differences between the built tree and the tile's constraints."""
+    if not sdc.is_file():
+        return [f"{sdc} is missing"]
+    values = dict(re.findall(r"^set (tile_pin_(?:latency|spread)_(?:ss|ff)) ([\d.]+)", sdc.read_text(), re.M))
+    problems = []
+    for corner, mean, spread in (("SS", "row_tile_pin_mean", "row_tile_pin_skew"),
+                                 ("FF", "row_tile_pin_mean_FF", "row_tile_pin_skew_FF")):
+        names = (f"tile_pin_latency_{corner.lower()}", f"tile_pin_spread_{corner.lower()}")
+        missing = [name for name in names if name not in values] + [name for name in (mean, spread) if name not in figures]
+        if missing:
+            problems.append(f"tile windows at {corner}: no {', '.join(missing)}")
+            continue
+        figures[f"window_latency_{corner}"] = (f"{float(figures[mean][0]) - float(values[names[0]]):.1f}", "ps")
+        figures[f"window_spread_{corner}"] = (f"{float(figures[spread][0]) - float(values[names[1]]):.1f}", "ps")
+    return problems
+
+
 def pending_keys(path):
     if not path.is_file():
         return set()
@@ -87,6 +117,8 @@ def main():
     parser.add_argument("--tile", type=pathlib.Path, required=True, help="tile figures.tsv")
     parser.add_argument("--row", type=pathlib.Path, required=True, help="row figures.tsv")
     parser.add_argument("--flat", type=pathlib.Path, required=True, help="flat timing folder")
+    parser.add_argument("--row-ff", type=pathlib.Path, help="row figures.tsv at FF")
+    parser.add_argument("--tile-sdc", type=pathlib.Path, help="the tile's functional constraints")
     parser.add_argument("--parasitics", type=pathlib.Path, action="append", default=[],
                         help="a table of compare_parasitics.py")
     parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("signoff/pending"))
@@ -98,6 +130,14 @@ def main():
     problems = [problem for problem in (read_table(args.tile, figures), read_table(args.row, figures)) if problem]
     problems += read_flat(args.flat, figures)
     problems += [problem for problem in (read_table(path, figures) for path in args.parasitics) if problem]
+    if args.row_ff:
+        corner_figures = {}
+        problem = read_table(args.row_ff, corner_figures)
+        if problem:
+            problems.append(problem)
+        figures.update({f"{name}_FF": value for name, value in corner_figures.items()})
+    if args.tile_sdc:
+        problems += read_windows(args.tile_sdc, figures)
     for problem in problems:
         print(f"ERROR  {problem}")
 

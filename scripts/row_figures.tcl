@@ -1,3 +1,6 @@
+if {[info exists ::env(FIGURES_CORNER)]} {
+  set corner $::env(FIGURES_CORNER)
+}
 source flow/row_setup.tcl
 
 proc setting {name default} {
@@ -7,7 +10,7 @@ proc setting {name default} {
 set design [setting FIGURES_DESIGN $build/final.odb]
 set layout [setting FIGURES_DEF $build/final.def]
 set parasitics [setting FIGURES_SPEF $build/final.spef]
-foreach path [list $design $layout $parasitics $tile_views/noc_tile_SS.lib] {
+foreach path [list $design $layout $parasitics $tile_views/noc_tile_$corner.lib] {
   if {![file isfile $path] || [file size $path] == 0} {
     error "row figures: missing or empty input $path"
   }
@@ -84,11 +87,11 @@ set east_end [expr {$width - [lindex $edges end 1]}]
 set south_band [expr {double([tcl::mathfunc::min {*}$tile_y] - $y0) / $dbu}]
 set north_band [expr {$height - $south_band - $tile_height}]
 
-# CLOCK AT SS
+# CLOCK AT THE CORNER
 # Nominal arrivals (the mean of early and late under the symmetric derates) at
 # the tile clock pins and at the row's own noc_clk registers, on the extracted
 # wires. A tile interior is its pin plus the tile's own insertion delay from its
-# slow view. T is the mean of the registers' and the interiors' means.
+# view at the same corner. T is the mean of the registers' and the interiors' means.
 proc nominal {pin} {
   expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}
 }
@@ -108,7 +111,7 @@ if {[llength $pins] != 8 || ![llength $registers]} {
 }
 set depth [tile_insertion_delay]
 if {$depth <= 0} {
-  error "row figures: no clock insertion delay in $tile_views/noc_tile_SS.lib"
+  error "row figures: no clock insertion delay in $tile_views/noc_tile_$corner.lib"
 }
 set interiors [lmap pin $pins {expr {$pin + $depth}}]
 set register_mean [mean $registers]
@@ -131,17 +134,17 @@ set figures [list \
   row_channel_max [format %.3f [tcl::mathfunc::max {*}$channels]] um "widest channel between tiles" \
   row_band_south [format %.3f $south_band] um "band below the tiles" \
   row_band_north [format %.3f $north_band] um "band above the tiles" \
-  row_tile_pin_min [format %.1f [tcl::mathfunc::min {*}$pins]] ps "tile clock pins at SS, earliest" \
-  row_tile_pin_mean [format %.1f [mean $pins]] ps "tile clock pins at SS, mean" \
-  row_tile_pin_max [format %.1f [tcl::mathfunc::max {*}$pins]] ps "tile clock pins at SS, latest" \
-  row_tile_pin_skew [format %.1f [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]] ps "tile clock pins at SS, spread" \
-  row_tile_depth [format %.1f $depth] ps "tile's own insertion delay in its slow view" \
+  row_tile_pin_min [format %.1f [tcl::mathfunc::min {*}$pins]] ps "tile clock pins at $corner, earliest" \
+  row_tile_pin_mean [format %.1f [mean $pins]] ps "tile clock pins at $corner, mean" \
+  row_tile_pin_max [format %.1f [tcl::mathfunc::max {*}$pins]] ps "tile clock pins at $corner, latest" \
+  row_tile_pin_skew [format %.1f [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]] ps "tile clock pins at $corner, spread" \
+  row_tile_depth [format %.1f $depth] ps "tile's own insertion delay in its $corner view" \
   row_registers [llength $registers] count "row noc_clk registers" \
-  row_register_min [format %.1f [tcl::mathfunc::min {*}$registers]] ps "row registers at SS, earliest" \
-  row_register_mean [format %.1f $register_mean] ps "row registers at SS, mean" \
-  row_register_max [format %.1f [tcl::mathfunc::max {*}$registers]] ps "row registers at SS, latest" \
-  row_insertion_T [format %.1f $T] ps "T, mean of row registers and tile interiors at SS" \
-  row_register_skew [format %.1f $spread] ps "spread over row registers and tile interiors at SS"]
+  row_register_min [format %.1f [tcl::mathfunc::min {*}$registers]] ps "row registers at $corner, earliest" \
+  row_register_mean [format %.1f $register_mean] ps "row registers at $corner, mean" \
+  row_register_max [format %.1f [tcl::mathfunc::max {*}$registers]] ps "row registers at $corner, latest" \
+  row_insertion_T [format %.1f $T] ps "T, mean of row registers and tile interiors at $corner" \
+  row_register_skew [format %.1f $spread] ps "spread over row registers and tile interiors at $corner"]
 
 set out [setting FIGURES_OUT $build/figures.txt]
 set report [open $out w]
