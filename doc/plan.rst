@@ -915,10 +915,11 @@ every routed layout as sign-off does, from its DEF with the kit's rules and the
 via resistances of the platform's RC script, and all timing after routing
 reads that: the ECO's repairs, the views, the figures and the own checks.
 
-The flow's parasitics must agree with sign-off's within 2 ps or 1% of
-sign-off's value, whichever is larger. This is judged at every clock sink (late
-arrival at SS) and at every sink of a data net whose pins span 100 um at the
-row or 50 um at the tile (the stage delay from the driving cell's inputs).
+The flow's parasitics must agree with sign-off's within 1 ps at every clock
+sink (late arrival at SS), so that the spread of the tile pins cannot differ,
+and within 2 ps or 1% of sign-off's value, whichever is larger, at every sink
+of a data net whose pins span 100 um at the row or 50 um at the tile (the stage
+delay from the driving cell's inputs).
 ``make parasitics-check`` times both, and the own checks judge the result.
 
 Clock insertion and port windows

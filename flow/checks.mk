@@ -20,9 +20,9 @@ figures-row: $(ROW)/figures.tsv
 # PARASITICS AGAINST SIGN-OFF'S
 # Arrivals at SS at every clock sink and stages of the long data nets, timed
 # once on the flow's final parasitics and once on those that sign-off extracted
-# from the same layout. The tolerance is the plan's (section Parasitics).
+# from the same layout. The tolerances are the plan's (section Parasitics).
 SIGNOFF_OUT ?= build/signoff
-PARASITICS_TOLERANCE := --ps 2 --percent 1
+PARASITICS_TOLERANCE := --clock-ps 1 --ps 2 --percent 1
 arrivals = ARRIVALS_LEVEL=$(1) ARRIVALS_LONG_UM=$(if $(filter tile,$(1)),50,100) ARRIVALS_SPEF=$(2) ARRIVALS_OUT=$(3) FLOW_TILE=$(TILE) \
   $(call layout,$(4),scripts/parasitic_arrivals.tcl,$(basename $(3)).log)
 

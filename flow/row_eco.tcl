@@ -392,8 +392,8 @@ extract_spef $build/final.def $build/final.spef $tile_views/noc_tile.lef
 # flavour keeps every cell's size, pins and wires, so the layout is written
 # again and nothing is routed. From the top of the H-tree down, a buffer whose tiles all
 # arrive early against the latest pin takes the next slower flavour, and keeps
-# it when none of its tiles then passes the latest pin by more than
-# pin_tolerance.
+# it when none of its tiles then passes the latest pin before the balance by
+# more than pin_tolerance.
 set pin_tolerance 2.0
 proc tile_pin_arrivals {} {
   set arrivals [dict create]
@@ -423,6 +423,7 @@ proc tiles_below {inst} {
 }
 set slower {SL L L R}
 set arrivals [tile_pin_arrivals]
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
 set pin_lines [list [format "tile pins before: %s" [join [lmap {name value} $arrivals {format "%s %.1f" $name $value}] ", "]]]
 foreach level {h1 h2 h3 tile} {
   set buffers {}
@@ -437,7 +438,6 @@ foreach level {h1 h2 h3 tile} {
       error "row_eco: no tile below [$inst getName]"
     }
     while {1} {
-      set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
       set master [[$inst getMaster] getName]
       if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour] || $flavour eq "R"} {
         break

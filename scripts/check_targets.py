@@ -16,7 +16,7 @@ TARGETS = [
     ("tile skew at SS", "tile_skew", None, 51.0, "ps", None),
     ("row insertion at the tile pins, SS mean", "row_tile_pin_mean", None, 517.0, "ps", "row_clock"),
     ("row insertion T at SS", "row_insertion_T", None, 714.0, "ps", "row_clock"),
-    ("row skew at the tile pins, SS", "row_tile_pin_skew", None, 51.0, "ps", "row_clock"),
+    ("row skew at the tile pins, SS", "row_tile_pin_skew", None, 15.0, "ps", "row_clock"),
     ("row skew, row registers and tile interiors, SS", "row_register_skew", None, 60.0, "ps", None),
 ]
 for level in ("tile", "row"):

@@ -26,6 +26,7 @@ def main():
     parser.add_argument("--signoff", type=pathlib.Path, required=True)
     parser.add_argument("--ps", type=float, default=2.0, help="tolerance in ps")
     parser.add_argument("--percent", type=float, default=1.0, help="tolerance in percent of sign-off's value")
+    parser.add_argument("--clock-ps", type=float, default=1.0, help="tolerance at clock sinks in ps")
     parser.add_argument("--out", type=pathlib.Path, required=True)
     parser.add_argument("--table", type=pathlib.Path, help="figures for the target check; the check judges them")
     parser.add_argument("--level", default="row")
@@ -42,7 +43,7 @@ def main():
         kind, net, reference = signoff[pin]
         value = flow[pin][2]
         difference = value - reference
-        limit = max(args.ps, abs(reference) * args.percent / 100)
+        limit = args.clock_ps if kind == "clock" else max(args.ps, abs(reference) * args.percent / 100)
         counts[kind] += 1
         if abs(difference) > abs(worst[kind][0]):
             worst[kind] = (difference, pin)
@@ -55,7 +56,8 @@ def main():
         difference, pin = worst[kind]
         summary.append(f"{kind} sinks {counts[kind]}, over the tolerance {failed[kind]}, "
                        f"worst {difference:+.2f} ps at {pin or '-'}")
-    summary.append(f"tolerance {args.ps:g} ps or {args.percent:g}% of sign-off's value, whichever is larger")
+    summary.append(f"tolerance {args.clock_ps:g} ps at clock sinks; {args.ps:g} ps or {args.percent:g}% of sign-off's value, "
+                   "whichever is larger, at data sinks")
     if missing:
         summary.append(f"{len(missing)} sinks timed in one table only, first {missing[0]}")
     text = "\n".join(summary + lines) + "\n"
