@@ -444,3 +444,210 @@ the run or test that covers it.
      - minor
      - Rewritten.
      - Reading the Makefile.
+
+Findings on release 1.0
+-----------------------
+
+The rows below come from reading release 1.0 against sign-off's parasitics.
+Each has its failing case, the fix or the reason for none, and the run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G0
+     - The flow's extraction read the row's tile pins at 594.3 ps mean and T
+       at 771.7 ps at SS, sign-off's at 721.4 and 900.7 ps, on the same
+       layout. A 200 um trunk stage read 77.6 ps against 92.9 ps.
+     - serious
+     - The router's extraction split long wires into 50 ohm pieces, where
+       sign-off's keeps each straight piece whole. Every routed layout is
+       now extracted as sign-off does it, and an own check compares the two
+       at every clock sink (1 ps) and the long data nets (2 ps or 1%).
+     - Run record Flow parasitics against sign-off's; ``make
+       parasitics-check``, seen failing on the old extraction (6,424 of
+       6,584 clock sinks).
+   * - G1
+     - The tile's Y and local windows rested on the plan's tree (517 ps at
+       SS, 400 ps at FF at the tile pin), while the built tree reached the
+       pins at 702 to 746 ps at SS on sign-off's extraction.
+     - serious
+     - The windows now take the built tree's mean and spread at SS and FF
+       (623 and 493 ps, 4 and 14 ps), and an own check fails when the built
+       tree leaves them by more than 10 ps (mean) or 4 ps (spread). The
+       tile then pads more for FF, which costs its setup at SS.
+     - Run record Tile windows from the built tree; ``make own-checks``.
+   * - G2
+     - The row's tree moved by about 60 ps between 37a0ccb and release 1.0
+       with no change to the tree.
+     - serious
+     - Traced to the neighbours: coupling was 55 to 75% of the tree's
+       capacitance, and the ECO's re-route changed it. The tree's nets now
+       carry a spacing rule and are routed first. A stage that routes them
+       alone could not be made with the router, and the ECO still moves 13 of
+       37 nets, so the own check on the tree after its route fails.
+     - Run record Row clock tree spacing; tools notes, section Clock route.
+   * - G3
+     - The row's detailed route closes only narrowly, and rows on changed
+       tiles rested at 62,716 to 122,635 violations in channels 0/1 and 1/2.
+     - serious
+     - The cause is the configuration fan-out from the west end, which drops
+       into every channel on M6, the one east-west layer over the tiles, on
+       top of the links. The floorplan change at that cause (its long hops on
+       the free M8 tracks, its buffers out of the link channels) is not built.
+       The row on the tile of G1 and G4 routed to 0 violations.
+     - Run record Row congestion at the west channels.
+   * - G4
+     - Hold padding in SLVT met the tile's setup in release 1.0's windows but
+       broke the old IR share and the row's route.
+     - minor
+     - Under the new IR share the tile's repairs pad with SLVT buffers only.
+     - Run record Tile windows from the built tree.
+   * - G5
+     - T at SS was 900.7 ps on sign-off's extraction, and 0.1 T comes off
+       each side of the Y and local windows.
+     - serious
+     - A stage's delay per micron is nearly flat from 100 to 200 um on
+       sign-off's extraction, so the spacing stays. Wide M6 and M7 moved the
+       tree to M4 and M5 at the least width and made it slower. The spacing
+       rule of G2 took T to 798.8 ps, against the plan's target of 700 ps.
+     - Plan, section Row clock tree; run record Row clock tree spacing.
+   * - G6
+     - The tile pins spread over 43.6 ps at SS on sign-off's extraction, and
+       the spread comes off both sides of the window.
+     - serious
+     - The pins are balanced at the end of the ECO on the final extraction
+       by threshold flavour alone. The spread at SS fell to 3.5 ps; at FF it
+       is 14.1 ps.
+     - Run record Row clock tree spacing; ``eco_tile_pins.txt`` of the row.
+   * - G7
+     - The record of the own checks held the router's command line.
+     - minor
+     - The commands stand in the tools notes.
+     - Tools, section Own checks run by hand.
+
+Review of the changed clock plan
+--------------------------------
+
+The plan's sections Parasitics, Clock insertion and port windows and Row clock
+tree, as changed for the findings above, were read by a reviewer new to the
+project, with only the requirements, those sections and the two script
+excerpts that build them. The reviewer recomputed the window table and worked
+the cases below. The floorplan was not changed in this round, so it had no
+such review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - V1
+     - The target T of 700 ps has no measured basis: the routed tile pins
+       with the spacing rule give T of 762 to 792 ps, where the window at a
+       spread of 15 ps is +8.3 to +1.0 ps.
+     - serious
+     - Confirmed: the built row has T of 781.1 ps at SS. The target is
+       missed and stands in the open list (``row_clock``).
+     - ``make own-checks``; run record Row clock tree spacing.
+   * - V2
+     - The window leaves out the spread k of the capturing port registers'
+       clocks and the spread of d over a port's bits. k of 16 to 19 ps takes
+       the whole target window.
+     - serious
+     - Not budgeted. The row's hold miss at FF (-8.8 ps, on Y inputs into
+       tile 0) after the tile's windows followed the tree agrees with a term
+       of this size.
+     - Whole sign-off run of the row; open list.
+   * - V3
+     - The model speeds the padding up 1.8 times at FF, but RVT padding runs
+       1.86 to 2.16.
+     - serious
+     - The tile now pads with SLVT buffers only (1.60 to 1.67).
+     - Run record Tile windows from the built tree.
+   * - V4
+     - One padding cell (29.8 ps at SS in SLVT) is wider than the target
+       window, so a bit near the hold bound can be pushed past setup.
+     - serious
+     - Not fixed. The tile's setup miss at SS is on such Y inputs.
+     - Whole sign-off run of the tile.
+   * - V5, V6, V7
+     - The first window table keeps the old ratios and no spread; T has two
+       definitions in the plan; one figure reads -26.0 where -25.5 ps is
+       right.
+     - minor
+     - The second table is the model; T is the mean of the row's registers
+       and the tile interiors, as ``figures-row`` reads it. Not rewritten.
+     - Reading the plan.
+   * - V8
+     - If the router acted on a registered ``lcl_out_ready``, a flit would
+       be lost when the compute tile drops ready.
+     - note
+     - The RTL takes a transfer on the live ready (``deliver = out_valid &
+       lcl_out_ready`` in the local unit); only the read selects see it
+       late. No bench case was added for this review.
+     - Reading the RTL; tile and row benches.
+   * - V9, V10
+     - The balance cannot split two tiles on one third-level buffer, and it
+       is judged at SS only, where a flavour step is about 2.4 times its FF
+       step.
+     - serious
+     - The built rows came to 3.5 and 5.6 ps at SS and 14.1 and 6.4 ps at
+       FF. The own check of the spread at the tile pins is now 15 ps at SS;
+       FF is judged through the tile's windows.
+     - ``make own-checks``; ``eco_tile_pins.txt``.
+   * - V11
+     - The balance's reference rose with each accepted swap.
+     - minor
+     - The latest pin is now read once, before the balance.
+     - ``flow/row_eco.tcl``.
+   * - V12
+     - Balancing to the latest pin raises T by 8 to 10 ps.
+     - note
+     - Accepted: the smaller spread gains about 21 ps of window.
+     - Run record Row clock tree spacing.
+   * - V13
+     - The taps' chains aim at the old tile insertion (238.4 ps), which puts
+       the row's registers after the tile interiors.
+     - serious
+     - The ECO trims the chains against the tile interiors on extracted
+       wires, but before the pins are balanced; the row's registers and the
+       tile interiors still spread over 50.5 ps at SS.
+     - ``figures-row``; open list.
+   * - V14, V15, V16
+     - The spacing rule covers M6 and M7 only, not nets added later, and
+       about 28 fF of coupling is left to move with re-routes. It costs up to
+       9 tracks in the west half of the band.
+     - minor
+     - Accepted. The ECO moved the tree by tens of picoseconds, which the
+       balance at its end takes out of the spread but not out of the mean.
+     - Run record Row clock tree spacing.
+   * - V17
+     - At clock sinks, 1% of sign-off's value allowed 5.8 to 7.8 ps, enough
+       to hide a spread of 26 ps.
+     - serious
+     - The tolerance at clock sinks is now 1 ps.
+     - ``make parasitics-check``.
+   * - V18
+     - The parasitics check compares late arrivals at SS only, not FF, early
+       arrivals or slew, and skips wires just under 100 um.
+     - minor
+     - Not extended. Sign-off writes one SPEF for every corner, so the
+       corners differ by their Liberty only.
+     - Run record Flow parasitics against sign-off's.
+   * - V19
+     - The check must not rebuild sign-off's extraction.
+     - note
+     - It reads the SPEF that sign-off wrote in its own run. The flow's own
+       extraction uses the same open tool for the flow's timing, not as a
+       check.
+     - ``flow/checks.mk``.

@@ -276,3 +276,35 @@ Runs
      - 0
      - 0
      - row 35,614 cells of its own; SIGNOFF OPEN at both levels
+   * - noc_row of release 1.0, extracted as sign-off extracts (:doc:`flow_parasitics`)
+     - final database, timing only
+     - tile pins 721.4 ps mean at SS, T 900.7 ps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - own parasitics check: 6,424 of 6,584 clock sinks over on the old extraction, 0 on the new
+   * - noc_row of release 1.0 with a wide rule (0.160 um) on the tree's nets, trial (:doc:`noc_row_clock_spacing`)
+     - detailed route of the tree on the routed row
+     - tile pins 854 to 942 ps late at SS (sign-off's extraction)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - the tree moved to M4 and M5 at the least width
+   * - noc_row of release 1.0 with a spacing rule on the tree's nets, trial (:doc:`noc_row_clock_spacing`)
+     - detailed route from the global route
+     - tile pins 565 to 595 ps late at SS, against 754 to 876 ps without
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - coupling of ``noc_clk_h2_2`` 77.6 to 28.0 fF
+   * - noc_tile with windows from the built tree and SLVT padding, and noc_row on it with the spacing rule and the balance (:doc:`noc_tile_windows`)
+     - every level to GDS, both whole sign-off runs, flat timing
+     - tile -32.7, row -91.1 (sign-off); flat -90.8
+     - tile -5.09 ns, row -75.91 ns (sign-off)
+     - tile -0.7 at FF, row -8.8 at FF (sign-off); flat -4.1 at FF
+     - 0
+     - 0
+     - tile pins 596.2 ps at SS (spread 5.6 ps), T 781.1 ps; tile 34.6% SLVT, 21.96 mW

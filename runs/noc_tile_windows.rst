@@ -62,6 +62,28 @@ row's tree leaves, now on the tile's side. The row built on this tile routed to
 SS and 471.3 ps at FF, 27 and 22 ps earlier than the windows' figures, so the
 own check on the windows fails on this build.
 
+Credit input budget, tried
+--------------------------
+
+On this build the row's worst setup path, at sign-off and in flat timing
+(-90.8 ps), runs from a link's credit register to a tile's credit input::
+
+    844.7 ^ u_link_2to4.credit_stage1[2]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   1222.4 v rebuffer81902/Y (BUFx2_ASAP7_75t_L)
+   1255.0 v u_tile_2/input5757/Y (BUFx3_ASAP7_75t_SL)
+   1342.3 ^ u_tile_2/rebuffer580/Y (INVx1_ASAP7_75t_R)
+   1450.9 v u_tile_2/rebuffer581/Y (INVx1_ASAP7_75t_R)
+   1522.7 v u_tile_2/u_output_east.credit_return[2]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_SL)
+
+The credit register stands beside the receiver, so the credit crosses the next
+tile and reaches the pin 378 ps after the clock, while the tile's constraints
+give every X input 80 ps, and the tile built that input's path from slow cells.
+A trial gave the credit inputs 400 ps. The tile, synthesized again, read
+-44.8 ps in its flow (against -38.0 ps), and the row on it stopped at its
+global route, at -92.8 ps through row cells after the trial of threshold swaps
+(against -15.5 ps). The trial was not kept, and the cause of the row's loss was
+not traced.
+
 Not done
 --------
 
