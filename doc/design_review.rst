@@ -490,7 +490,7 @@ covers it.
      - Traced to the neighbours: coupling was 55 to 75% of the tree's
        capacitance, and the ECO's re-route changed it. The tree's nets now
        carry a spacing rule and are routed first. A stage that routes them
-       alone could not be made with the router, and the ECO still moves 13 of
+       alone could not be made with the router, and the ECO still moves 11 of
        37 nets, so the own check on the tree after its route fails.
      - Run record Row clock tree spacing; tools notes, section Clock route.
    * - G3

@@ -147,4 +147,5 @@ Not done
   ECO, before the pins are balanced, so the row's registers and the tile
   interiors spread over 77.0 ps at SS.
 - The tree moves in the ECO, and the own check that compares its nets after
-  the detailed route and in the final layout fails (13 of 37 nets).
+  the detailed route and in the final layout fails (13 of 37 nets on the
+  build above, 11 of 37 on the build of the tile with windows from the tree).

@@ -12,7 +12,7 @@ TARGETS = [
     ("tile utilization, 62% within 1 point", "tile_utilization", 61.0, 63.0, "%", "tile_utilization"),
     ("row outline, about 24:1", "row_outline_ratio", 23.5, 24.5, ":1", "row_outline"),
     ("channel width between tiles", "row_channel_max", None, 12.0, "um", None),
-    ("tile insertion at SS, mean", "tile_insertion_mean", None, 197.0, "ps", None),
+    ("tile insertion at SS, mean", "tile_insertion_mean", None, 197.0, "ps", "tile_clock"),
     ("tile skew at SS", "tile_skew", None, 51.0, "ps", None),
     ("row insertion at the tile pins, SS mean", "row_tile_pin_mean", None, 517.0, "ps", "row_clock"),
     ("row insertion T at SS", "row_insertion_T", None, 714.0, "ps", "row_clock"),
@@ -25,7 +25,8 @@ for level in ("tile", "row"):
                         f"{level}_parasitics_{kind}_over", None, 0.0, "count", None))
     TARGETS.append((f"{level} parasitics against sign-off's, sinks timed in one only",
                     f"{level}_parasitics_unmatched", None, 0.0, "count", None))
-TARGETS.append(("row tree after its route, nets moved in the final layout", "row_tree_moved", None, 0.0, "count", None))
+TARGETS.append(("row tree after its route, nets moved in the final layout", "row_tree_moved", None, 0.0, "count",
+                "row_tree_route"))
 # The tile's windows rest on the row's tree as built: its pins' mean at SS and
 # FF within WINDOW_MARGIN of the latencies in the tile's constraints, and their
 # spread at most the spread there plus SPREAD_MARGIN (plan, section Clock
@@ -34,9 +35,9 @@ WINDOW_MARGIN = 10.0
 SPREAD_MARGIN = 4.0
 for corner in ("SS", "FF"):
     TARGETS.append((f"row tile pins at {corner} against the tile's constraints, mean less latency",
-                    f"window_latency_{corner}", -WINDOW_MARGIN, WINDOW_MARGIN, "ps", None))
+                    f"window_latency_{corner}", -WINDOW_MARGIN, WINDOW_MARGIN, "ps", "tile_windows"))
     TARGETS.append((f"row tile pins at {corner} against the tile's constraints, spread less spread",
-                    f"window_spread_{corner}", None, SPREAD_MARGIN, "ps", None))
+                    f"window_spread_{corner}", None, SPREAD_MARGIN, "ps", "tile_windows"))
 for mode in ("func", "shift"):
     TARGETS.append((f"flat setup WNS, {mode} at SS", f"flat_setup_{mode}_SS", 0.0, None, "ps", "flat_timing"))
     for corner in ("SS", "FF"):
