@@ -37,7 +37,8 @@ with_output_to_variable annotation {report_parasitic_annotation -report_unannota
 if {![regexp {Found\s+(\d+)\s+unannotated drivers} $annotation -> unannotated]} {
   error "readback: report_parasitic_annotation not understood:\n$annotation"
 }
-# An output left open (an adder's unused carry or sum) has no net, or a net
+# An output left open (an adder's unused carry or sum) or an input port that
+# drives nothing (an AHB bit that the registers ignore) has no net, or a net
 # without loads, and so no parasitics; every driver of a net with a load must
 # have them.
 set open_outputs 0
@@ -48,12 +49,15 @@ foreach line [split $annotation \n] {
   }
   set pins [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
   if {[llength $pins] != 1} {
+    set pins [get_ports -quiet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {[llength $pins] != 1} {
     error "readback: unannotated driver $name not found"
   }
   set nets [get_nets -quiet -of_objects $pins]
   if {[llength $nets] == 0 || $nets eq "NULL"
       || [llength [get_pins -quiet -of_objects $nets -filter "direction == input"]]
-         + [llength [get_ports -quiet -of_objects $nets]] == 0} {
+         + [llength [get_ports -quiet -of_objects $nets -filter "direction == output"]] == 0} {
     incr open_outputs
   } else {
     lappend missing $name

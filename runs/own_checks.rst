@@ -292,5 +292,14 @@ object missing. It failed, once each, on:
 - the row's read-back on the hand-off of the build before the row's Liberty
   views existed: ``STA-1000 ... noc_row_FF.lib can't be read``.
 
+With the row's SPEF extracted as sign-off extracts it, the read-back stopped
+in the run of ad14e5b on an input port that drives nothing
+(``readback: unannotated driver ahb_htrans[0] not found``): that extraction
+writes no net for a port without wire, and the script looked the name up among
+cell pins only. A port is now looked up too, and counts as open when its net
+has no load. The change was seen failing on a copy of the row's SS SPEF without
+the net of ``noc_rst_n``, which has loads: ``readback: 1 drivers of noc_row
+have no parasitics in noc_row_SS.spef``.
+
 The read-back judges no slack; its worst slacks are written for the record
 only, and timing is sign-off's and the flat timing's.
