@@ -137,11 +137,8 @@ through an H-tree to the tiles' clock pins and the register taps in the
 channels. ``hclk`` clocks only the west end region. In ``shift`` both clocks
 run at 10 ns.
 
-The insertion delays of the final row, extracted, nominal at SS (``make
-figures-row`` in the run of release 1.0) and at FF (run record Row clock
-tree, section The tree as built on the row of this commit, on an earlier
-build whose tree read 653.9 ps at the tile pins at SS; FF was not measured
-again, and the FF column is from that build):
+The insertion delays of the final row, on sign-off's extraction, nominal
+(``make figures-row`` and the row's figures at FF in the run of release 1.1):
 
 .. list-table::
    :header-rows: 1
@@ -150,17 +147,17 @@ again, and the FF column is from that build):
      - SS
      - FF
    * - tile clock pins
-     - 594.3 ps (578.5 to 613.3)
-     - 522.7 ps
+     - 593.7 ps (590.2 to 595.8)
+     - 470.4 ps (467.8 to 475.8)
    * - tile registers, through the tile's own tree
-     - 594.3 + 176.9 ps
-     - 522.7 + 122.7 ps
+     - 593.7 + 183.7 ps
+     - 470.4 + 129.5 ps
    * - row registers
-     - 772.1 ps (746.0 to 790.8)
-     - 635.2 ps
+     - 782.3 ps (760.3 to 811.0)
+     - 582.6 ps (565.2 to 607.3)
    * - mean of all registers (T)
-     - 771.7 ps
-     - 640.3 ps
+     - 779.8 ps
+     - 591.3 ps
 
 ``hclk`` reaches its registers in 55.7 to 69.5 ps at SS with OCV applied (the
 row's final clock latency report). The row's Liberty views (section Views)

@@ -1007,6 +1007,12 @@ above, because the tree is mostly wire.
      - -61.5 ps
      - +23.3 ps
 
+Release 1.1 measured T at 779.8 ps at SS and 591.3 ps at FF, with spreads of
+5.5 and 8.0 ps at the tile pins. In the same model that gives an upper bound of
+163.1 ps and a lower bound of 144.2 ps from FF, a window of +18.9 ps before
+the spread of the port registers' clocks and of d over a port's bits, which
+the model leaves out (design review, row V2).
+
 Release 1.0 missed by about 60 ps in this model, which matches its sign-off
 misses in kind (setup at SS and hold at FF and TT on these ports). The targets
 are met only together: T at 700 ps with the spread of release 1.0 leaves

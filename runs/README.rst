@@ -308,3 +308,11 @@ Runs
      - 0
      - 0
      - tile pins 596.2 ps at SS (spread 5.6 ps), T 781.1 ps; tile 34.6% SLVT, 21.96 mW
+   * - noc_tile and noc_row, release 1.1: make signoff on a clean checkout of af7e2af (:doc:`release_1_1`)
+     - every level to GDS, both whole sign-off runs, hand-off, netlist runs, flat timing, own checks
+     - tile -32.7, row -91.1 (sign-off); flat -90.9
+     - tile -5.09 ns, row -75.9 ns (sign-off)
+     - tile -0.7 at FF; row -8.8 at FF, met at TT (sign-off); flat -3.7 at FF
+     - 0
+     - 0
+     - T 779.8 ps at SS on sign-off's extraction; SIGNOFF OPEN at both levels; own checks 17 of 28

@@ -114,10 +114,9 @@ on ``u_tile_7`` and the row's worst points). The maps are
 ``doc/images/ir_peak_row_VDD.png``, ``ir_peak_row_VSS.png``,
 ``ir_peak_tile_VDD.png`` and ``ir_peak_tile_VSS.png``, written by
 ``make ir-peak`` (scripts/ir_map.tcl) and committed, with each instance's box
-coloured from green (no drop) to red (its level's scaled share). The row's
-maps now committed are those of the run of release 1.0 (run record Release
-1.0), on the row with the band repeaters of the section below; the tile's are
-unchanged.
+coloured from green (no drop) to red (its level's scaled share). The maps now
+committed, of both levels, are those of the run of release 1.1 (run record
+Release 1.1), coloured against the shares of 1.95% and 0.45% at 1x.
 
 Not done
 --------

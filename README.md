@@ -18,77 +18,88 @@ The routed tile (187.9 x 72.6 um), signals on M2 to M5.
 
 ## Status
 
-The design is not signed off. **Release 1.0 is commit e4a54dd**: one
+The design is not signed off. **Release 1.1 is commit af7e2af**: one
 `make signoff` on a clean checkout of it rebuilt both levels from the RTL and
-ran every sign-off step (run record [Release 1.0](runs/release_1_0.rst)); the
-figures below are from that run. Work on release 1.1 (timing closed
-against sign-off's parasitics) is under way on main: the IR-drop shares are
-now 0.45% for the tile and 1.95% for the row at the same sum, and the figures
-below stay those of release 1.0 until a new release run.
+ran every sign-off step (run record [Release 1.1](runs/release_1_1.rst)); the
+figures below are from that run. Release 1.0 (e4a54dd) stays buildable from its
+commit. Since release 1.0 the flow extracts every routed layout as sign-off
+does, the row's tree has a spacing rule and a balance at the end of the ECO,
+the tile's windows follow the tree as built, the tile pads hold in SLVT, and
+the IR-drop shares are 0.45% for the tile and 1.95% for the row.
 
 * The tile ends SIGNOFF OPEN: 27 checks pass, DRC, LVS, IR drop, clocks,
-  mutants and every function check among them. It misses setup by 9.6 ps on
-  its Y inputs, whose window the row's tree leaves too narrow for the hold
-  padding at FF. Three attempts missed it; the third, hold padding of SLVT
-  buffers, met setup at sign-off but broke the tile's static drop and left a
-  row that did not route (run record Tile hold padding of SLVT buffers).
+  mutants and every function check among them. It misses setup by 32.7 ps at
+  SS and hold by 0.7 ps at FF on its Y inputs. Its windows now take the row's
+  tree as built (474.3 ps late at SS, 51.3 ps early at FF), and the padding
+  for FF costs more at SS than the window leaves (run record Tile windows from
+  the built tree).
 * The row ends SIGNOFF OPEN: 28 checks pass, DRC, LVS, routing, slew and the
   other electrical limits, IR drop, clocks, crossings, equivalence, gate-level
   simulation, power, mutants and every function check among them. It misses
-  setup by 69.5 ps at SS and hold by 45.6 ps at FF and 22.3 ps at TT, on the Y
-  and local ports that are wired into the tiles, where 5% OCV on a mean clock
-  insertion of 772 ps leaves the window short; its `levels` check is open on
-  the tile. Flat timing misses on the same paths.
+  setup by 91.1 ps at SS, worst on a link's credit into a tile, which the tile
+  times as arriving 80 ps after the clock where it comes 378 ps after it, and
+  hold by 8.8 ps at FF on Y inputs (45.6 ps in release 1.0); its `levels`
+  check is open on the tile. Flat timing misses on the same paths.
+* On sign-off's parasitics the row's tree came from T of 900.7 ps and a spread
+  of 43.6 ps at the tile pins to 779.8 ps and 5.5 ps (run record Row clock
+  tree spacing). It still misses the plan's budgets (tile pins at 593.7 ps
+  against 517 ps, T against 714 ps), and the plan's window table shows that
+  the Y and local windows need both T near 700 ps and a small spread.
 * The tile of 62% utilization gave a row of 23.9:1 that did not route; the
-  tile's core is held at the height where the row routes, at about 54% and
-  21.1:1 (run record Row outline).
-* The row's clock misses the plan's insertion budgets at SS: the tile pins at
-  594.3 ps against 517 ps and T at 771.7 ps against 714 ps. Its skew is within
-  budget.
+  tile's core is held at the height where the row routes, at about 56% and
+  21.1:1 (run record Row outline). The row's detailed route fails first where
+  the configuration fan-out from the west end drops into channels 0/1 and 1/2
+  on top of the links (run record Row congestion at the west channels).
 * Hand-off views of both levels build with `make handoff` and are read back
   by it; the bump table and the integration notes are in
   [doc/bumps.rst](doc/bumps.rst) and [doc/integration.rst](doc/integration.rst).
 
 Known weaknesses, beyond the open list:
 
-* The row's detailed route closes only narrowly: the row rebuilt on a changed
-  tile rested at 62,717 violations at the channels between the tiles (run
-  record Tile hold padding of SLVT buffers), so any change of the tile needs a
-  new route of the row checked first.
+* Every change of the tile moves the row's tree by tens of picoseconds, so the
+  tile's windows and the built tree do not settle by themselves: the release's
+  tree is 29.3 ps earlier at SS than the windows' figure (own check
+  `tile_windows`).
+* The row's ECO still moves 11 of the tree's 37 nets after their own route;
+  no stage routes the tree alone with the present router (tools notes).
+* The tile's SLVT share is 34.6%, 0.4 points under its limit.
+* The window model leaves out the spread of the port registers' clocks and of
+  d over a port's bits (review row V2).
 * The netlist benches, scan shift and four-state runs are zero-delay.
-* The row's tree figures moved by about 60 ps with the ECO's band repeaters,
-  for a cause not traced (run record Release 1.0).
 * The scan chains are not reordered by clock leaf, so the hold buffers on
   scan hops between leaves stay (review finding F8).
+* CI takes about 29 to 32 minutes on a machine that runs other work.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| clock, tile | 709 ps, both modes | setup -9.6 ps at SS (67 Y input endpoints), hold +3.4 ps | whole sign-off run of the tile |
-| clock, row | 709 ps, both modes | setup -69.5 ps at SS (2,371 endpoints), met at TT; hold -45.6 ps at FF, -22.3 ps at TT, met at SS, on ports into the tiles | whole sign-off run of the row |
-| flat timing | 709 ps | setup -58.3 ps at SS (1,809 endpoints), hold +11.0 ps at SS and -24.6 ps at FF (1,852 endpoints), across the tile boundary | `make flat-timing` |
+| clock, tile | 709 ps, both modes | setup -32.7 ps at SS (278 endpoints, Y inputs), hold -0.7 ps at FF (4 endpoints) | whole sign-off run of the tile |
+| clock, row | 709 ps, both modes | setup -91.1 ps at SS (2,280 endpoints); hold -8.8 ps at FF (383 endpoints), met at TT and SS, on ports into the tiles | whole sign-off run of the row |
+| flat timing | 709 ps | setup -90.9 ps at SS (2,276 endpoints), hold +15.3 ps at SS and -3.7 ps at FF (88 endpoints), across the tile boundary | `make flat-timing` |
 | hop latency | at most 8 cycles | 8 (Y input), 7 (X and local inputs), 8 on the final netlists | tile and row `test=latency`, `make bench-netlist` (runs/netlist_benches.rst) |
 | folded X link rate | at least 99% | 100% (slot 6 to 7 and wrap link slot 1 to 0), the same on the final netlists | row `test=link`, `make bench-netlist` |
 | saturation throughput | recorded | 22.3% per port at the row, 59.6% at the tile; on the final netlists 19.6% at the row and 59.9% at the tile, equal to the RTL in the same simulator and seed | `test=workload`, `make bench-netlist` |
-| cells per tile | about 41,000 | 28,339 synthesized, 37,791 routed (fill, decap and taps apart) | `make figures-tile`, runs/cell_growth.rst |
-| row cells | about 345,000 | 8 tiles and 35,614 of the row's own (fillers and taps apart), 337,942 in all | `make figures-row` |
-| SLVT share | at most 35% | 18.9% tile, 24.9% row's own cells (19.5% with the tiles) | `make own-checks` |
+| cells per tile | about 41,000 | 28,424 synthesized, 41,145 routed (fill, decap and taps apart) | `make figures-tile` |
+| row cells | about 345,000 | 8 tiles and 34,743 of the row's own (fillers and taps apart), 363,903 in all | `make figures-row` |
+| SLVT share | at most 35% | 34.6% tile, 24.6% row's own cells (33.7% with the tiles) | `make own-checks` |
 | outline | about 24:1 | 1,645.1 x 78.1 um, 21.1:1 (23.9:1 at 62% did not route) | `make own-checks`, runs/noc_row_outline.rst |
 | die area | tile 14,106 um2, row 132,480 um2 | tile 13,649 um2, row 128,482 um2 | whole sign-off runs |
 | channels | at most 12 um | 11.664 um | `make own-checks` |
-| tile utilization | 62% | 53.5% (cells and taps over the core of 71.55 um) | `make own-checks` |
-| tile clock | insertion at most 197 ps mean, skew at most 51 ps, at SS | insertion 192.2 ps mean (178.7 to 203.9 ps), skew 25.2 ps | `make own-checks` |
-| row clock | at SS: tile pins at most 517 ps, T at most 714 ps, skew at most 51 ps at the tile pins and 60 ps with the row's registers | tile pins 594.3 ps (578.5 to 613.3 ps), T 771.7 ps, skew 34.9 ps at the tile pins and 44.9 ps with the row's registers, extracted | `make own-checks` |
-| peak-workload power | recorded | 19.57 mW per tile, 181.4 mW for the row with its tiles, at TT with the activity of `test=workload` that sign-off annotates | whole sign-off runs (runs/noc_row_peak.rst) |
-| static IR drop | 0.45% tile, 1.95% row at 1x (0.3% and 2.1% for release 1.0); 3% summed at 1.25 times the peak | both pass at both levels at 1x; at 1.25 times (226.75 mW), worst 1.757% on VSS and 1.364% on VDD (row), 1.348% summed over a tile | whole sign-off runs, `make ir-peak` |
+| tile utilization | 62% | 56.0% (cells and taps over the core of 71.55 um) | `make own-checks` |
+| tile clock | insertion at most 197 ps mean, skew at most 51 ps, at SS | insertion 200.3 ps mean (185.4 to 211.4 ps), skew 26.0 ps | `make own-checks` |
+| row clock | at SS: tile pins at most 517 ps, T at most 714 ps, skew at most 15 ps at the tile pins and 60 ps with the row's registers | tile pins 593.7 ps (590.2 to 595.8 ps), T 779.8 ps, skew 5.5 ps at the tile pins and 50.7 ps with the row's registers, on sign-off's extraction | `make own-checks` |
+| peak-workload power | recorded | 21.96 mW per tile, 199.9 mW for the row with its tiles, at TT with the activity of `test=workload` that sign-off annotates | whole sign-off runs |
+| static IR drop | 0.45% tile, 1.95% row at 1x; 3% summed at 1.25 times the peak | at 1x: tile 0.295% VDD and 0.390% VSS, row 1.272% VDD and 1.145% VSS; at 1.25 times (249.9 mW), worst 1.571% on VSS and 1.514% on VDD (row), 0.486% and 0.456% (tile), 1.523% summed over a tile | whole sign-off runs, `make ir-peak` |
 | coverage | 90% of lines and branches | tile 99.4% and 99.5%, row 99.6% and 99.6% | `signoff --only bench,coverage` |
 | mutants | 26 of 30, 14 of 20 | tile 29 and 19, row 28 and 20 | mutant runs on the RTL after review |
 | scan shift, four-state reset | pass | pass on the final netlists of both levels | `make scan-sim xcheck` |
 
-Every figure in the table is from the run of release 1.0 (commit e4a54dd),
-except the coverage percentages, the mutant counts, the RTL bench figures and
-the tile's synthesized and routed cell counts, which come from the runs named
-in [runs/README.rst](runs/README.rst) on the same RTL and tile layout. The
-coverage and mutant checks passed in the release run too.
+Every figure in the table is from the run of release 1.1 (commit af7e2af),
+except the coverage percentages, the mutant counts and the RTL bench figures,
+which come from the runs named in [runs/README.rst](runs/README.rst) on the
+same RTL. The coverage and mutant checks passed in the release run too. The own
+checks pass 17 of 28 targets; the misses are utilization, outline, the two
+levels' tree budgets, the tile's windows against the built tree, the tree's
+route and flat timing, each under its row in the open list.
 What is open is listed in [signoff/pending](signoff/pending), each miss with
 its figure and cause.
 
