@@ -40,10 +40,10 @@ set outside [at_mean_arrival noc_clk]
 # own checks fail when the built tree leaves them by more than 10 ps (mean) or
 # 4 ps (spread). The wire is 20 ps at SS with the row's port buffer and 5 ps at
 # FF without it.
-set tile_pin_latency_ss 623
-set tile_pin_latency_ff 493
-set tile_pin_spread_ss 4
-set tile_pin_spread_ff 14
+set tile_pin_latency_ss 594
+set tile_pin_latency_ff 470
+set tile_pin_spread_ss 6
+set tile_pin_spread_ff 8
 set port_wire_ss 20
 set port_wire_ff 5
 set ocv_share 0.10             ;# 1.05 late less 0.95 early
@@ -63,10 +63,19 @@ set row_register_hold -15
 # its 42 ps setup, a BUFx4 and 6 um of channel wire (about 40 ps) and 18 ps
 # for the skew between the tile tree and the channel tree leave the tile pin
 # 100 ps before the next edge.
-set x_inputs [get_ports {west_in_* east_in_*}]
+set x_inputs [get_ports {west_in_valid west_in_flit* east_in_valid east_in_flit*}]
 set x_outputs [get_ports {west_out_* east_out_*}]
 set_input_delay {*}$outside -max 80 $x_inputs
 set_input_delay {*}$outside -min $row_register_hold $x_inputs
+
+# X credits come from the link's credit register beside the far tile and cross
+# the neighbouring tile on the way. On the row of release 1.1 (sign-off's
+# extraction) they reach the pin 48 to 453 ps after this tile's reference
+# register, FF to SS. The early bound of 0 keeps the padding off these paths,
+# which had put 300 ps of slow cells in front of the credit register.
+set credit_inputs [get_ports {west_in_credit* east_in_credit*}]
+set_input_delay {*}$outside -max 480 $credit_inputs
+set_input_delay {*}$outside -min 0 $credit_inputs
 set_output_delay {*}$outside -max 100 $x_outputs
 set_output_delay {*}$outside -min 0 $x_outputs
 

@@ -859,10 +859,15 @@ The tile's own port budgets are derived from the row and are not locked.
    * - tile ports
      - budget
      - derivation (estimates)
-   * - ``west_``, ``east_`` inputs
+   * - ``west_``, ``east_`` flit and valid inputs
      - arrive about 80 ps after the clock edge
      - a link register in the adjacent channel launches them, with about 70 ps
        clock-to-output at SS and about 10 ps of wire across the channel
+   * - ``west_in_credit``, ``east_in_credit``
+     - arrive between 0 ps (FF) and 480 ps (SS) after the clock edge
+     - the link's credit register stands beside the far tile, so the credit
+       crosses the neighbouring tile. On the row of release 1.1 it came 48 to
+       453 ps after the tile's reference register, on sign-off's extraction
    * - ``west_``, ``east_`` flit and valid outputs
      - reach the pin about 100 ps before the next edge
      - a link register in the adjacent channel captures them. The 100 ps holds
@@ -1041,15 +1046,18 @@ The padding's delay at FF costs setup at SS by its SS-to-FF ratio, which is
 lowest in SLVT (1.60 to 1.67 for BUFx2 and BUFx4 at 10 ps input slew, against
 1.86 to 1.90 in RVT, from the kit's tables). A tile padded in SLVT alone met
 setup at sign-off (+8.1 ps), but its static drop rose over 0.3% and the row did
-not route on it (run record Tile hold padding of SLVT buffers), so the padding
-stays free to take RVT.
+not route on it (run record Tile hold padding of SLVT buffers). Under the IR
+share of 0.45% the tile pads in SLVT alone again.
 
 Other paths
 ~~~~~~~~~~~
 
 * A link register drives the next one across a whole tile (about 200 um of M6)
-  with no repeater, because no cell can sit over the hardened tile. The path
-  has the whole cycle.
+  with one repeater in the band beside the tile, because no cell can sit over
+  the hardened tile. The path has the whole cycle. So has the X credit, from
+  the credit register beside the far tile to the credit register inside the
+  sender, which the tile's constraints take as arriving up to 480 ps after the
+  edge (section Tile ports).
 * Crossings between the clocks and the asynchronous reset inputs are bounded by
   set_max_delay of at most 709 ps.
 * SLVT cells are at most 35% of the cells at each level. LVT is free.

@@ -47,6 +47,17 @@ modes = ["func"]
 input_ns = [-0.035, 0.356]
 output_ns = [-0.035, 0.356]
 
+# X credits cross the neighbouring tile from the link's credit register.
+[[timing.port]]
+name = "west_in_credit*"
+modes = ["func"]
+input_ns = [0.0, 0.480]
+
+[[timing.port]]
+name = "east_in_credit*"
+modes = ["func"]
+input_ns = [0.0, 0.480]
+
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
