@@ -120,24 +120,47 @@ global_route -start_incremental
 
 # BAND REPEATERS
 # A net from one channel to the next crosses a tile in one wire of about 200 um
-# on M6 and M7, between two repair buffers. Sign-off reads such wires at its
-# slow RC corner with up to twice the slew of this extraction, and 48 of its 50
-# pins over 320 ps were the far ends of such nets, at 122 to 410 ps here. Each
-# net of one load that crosses a tile and reaches 120 ps here gets a repeater
-# at the middle of its span, in the band row above or below the tile nearest to
-# its ends, where it is fixed as the port buffers are. The slews are read with
-# scan_en free: held at 0, the enable's tree carries a constant and reads no
-# slew, and the six nets of that tree that the flow still read over 320 ps after
-# the ECO on the build of 37a0ccb had read 153 to 288 ps here.
+# on M6 and M7, between two repair buffers. Each net of one load that crosses a
+# tile and reaches 70 ps of slew here gets a repeater at the middle of its span,
+# in the band row above or below the tile nearest to its ends, where it is
+# fixed as the port buffers are. The ECO routes nets again after this, and
+# with a floor of 120 ps one net that read under it here broke the limit of
+# 320 ps at the end; with 90 or 70 ps none did (run record Credit windows and
+# band repeaters). The slews are
+# read with scan_en free: held at 0, the enable's tree carries a constant and
+# reads no slew.
+# The repeater is fixed and the repair cannot size it. A BUFx4 of RVT took 99
+# to 150 ps into its 100 um of wire and left a 120 ps edge at the far end, on
+# the release 1.1 row's worst configuration path (-61.4 ps at sign-off), so a
+# net whose slack is under 60 ps gets a BUFx12f of LVT. BUFx12f on every net, at
+# 2.6 times the width, crowded the bands, and nets along them that the router
+# moved broke the slew limit by up to 72 ps.
 set band_rows [lmap row [$block getRows] {expr {[string match BAND_ROW_* [$row getName]] ? $row : [continue]}}]
+
+# The trunk and the H-tree run on M6 along the middle of the band below the
+# tiles. Repeaters in the rows under them put pin stacks beside the tree's
+# wires, and the router then patched those wires. On the build with BUFx12f
+# repeaters, 557 of them stood in the two rows under the tree, noc_clk_h1_3
+# carried 48 patches on its M6 wire where it had carried 11, and the tile pins
+# came 37 ps later at SS on the same route. The two rows under the tree take
+# no repeater.
+set tree_band_y [expr {[[lindex [lmap tile [tiles] {$tile getBBox}] 0] yMin] / 2}]
+set tree_keepout [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
+set band_rows [lmap row $band_rows {
+  set box [$row getBBox]
+  expr {abs(([$box yMin] + [$box yMax]) / 2 - $tree_band_y) < $tree_keepout ? [continue] : $row}
+}]
 set bands [$block findRegion bands]
 set repeater_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set strong_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set strong_slack 60
 set crossing [expr {150 * [$block getDbUnitsPerMicron]}]
-set repeater_slew 120
+set repeater_slew 70
 collect_taken
 set repeated 0
+set unrepeated 0
 proc repeat_band_crossings {nets slew_floor} {
-  global block band_rows bands repeater_master crossing repeated
+  global block band_rows bands repeater_master strong_master strong_slack crossing repeated
   foreach net $nets {
     set iterms [$net getITerms]
     if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]] || [llength $iterms] != 2} {
@@ -159,11 +182,20 @@ proc repeat_band_crossings {nets slew_floor} {
     }
     set x [expr {([$from xCenter] + [$to xCenter]) / 2}]
     set y [expr {([$from yCenter] + [$to yCenter]) / 2}]
+    set master $repeater_master
+    if {[get_property $pin slack_max] < $strong_slack} {
+      set master $strong_master
+    }
     set name band_repeater_$repeated
-    set repeater [odb::dbInst_create $block $repeater_master $name]
-    if {![fix_in_rows $repeater [rows_by_distance $band_rows $x $y] [expr {$x - [$repeater_master getWidth] / 2}] \
-          [expr {20 * [$block getDbUnitsPerMicron]}]]} {
+    set repeater [odb::dbInst_create $block $master $name]
+    # A bus that crosses a tile wants all its repeaters at one place, so the
+    # search widens to 60 um before the net is left without one.
+    set rows [rows_by_distance $band_rows $x $y]
+    set left [expr {$x - [$master getWidth] / 2}]
+    if {![fix_in_rows $repeater $rows $left [expr {20 * [$block getDbUnitsPerMicron]}]] &&
+        ![fix_in_rows $repeater $rows $left [expr {60 * [$block getDbUnitsPerMicron]}]]} {
       odb::dbInst_destroy $repeater
+      incr ::unrepeated
       continue
     }
     $bands addInst $repeater
@@ -180,7 +212,7 @@ unset_case_analysis [get_ports scan_en]
 repeat_band_crossings [$block getNets] $repeater_slew
 set_case_analysis 0 [get_ports scan_en]
 global_connect
-puts "row_eco: $repeated band repeaters on nets across a tile"
+puts "row_eco: $repeated band repeaters on nets across a tile, $unrepeated nets without room for one"
 
 # SLEW
 # The functional constraints hold scan_en at 0, so no repair has seen its tree,
@@ -283,7 +315,11 @@ puts "row_eco: [expr {$repeated - $before_repeaters}] band repeaters on nets of 
 puts "row_eco: scan enable tree of [llength $enable_nets] nets and [expr {[llength $repair_nets] - [llength $enable_nets]}] nets over the slew limit repaired"
 
 # SETUP AND HOLD
-set hold_margin 5
+# The repair times the tree before the changed nets are routed again. On the
+# build with the credit windows it read the scan inputs into the west end
+# registers at +4.8 ps at FF, and the final extraction at -12.3 ps, so the
+# margin covers that move.
+set hold_margin 20
 repair_timing -setup -sequence vt_swap,size -skip_size_down
 repair_timing -hold -hold_margin $hold_margin
 unset_path_exceptions -through $pin_wires
