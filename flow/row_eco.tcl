@@ -159,7 +159,7 @@ set repeater_slew 70
 collect_taken
 set repeated 0
 set unrepeated 0
-proc repeat_band_crossings {nets slew_floor} {
+proc repeat_band_crossings {nets slew_floor {strong 0}} {
   global block band_rows bands repeater_master strong_master strong_slack crossing repeated
   foreach net $nets {
     set iterms [$net getITerms]
@@ -183,7 +183,7 @@ proc repeat_band_crossings {nets slew_floor} {
     set x [expr {([$from xCenter] + [$to xCenter]) / 2}]
     set y [expr {([$from yCenter] + [$to yCenter]) / 2}]
     set master $repeater_master
-    if {[get_property $pin slack_max] < $strong_slack} {
+    if {$strong || [get_property $pin slack_max] < $strong_slack} {
       set master $strong_master
     }
     set name band_repeater_$repeated
@@ -308,8 +308,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# These nets were buffered for slew, and sign-off reads the far end of such a
+# wire slower than this extraction does (383 ps against 267 ps behind a BUFx4
+# of RVT on the build of the credit windows), so their repeaters are all
+# BUFx12f of LVT.
 set before_repeaters $repeated
-repeat_band_crossings [dict values $new_nets] 0
+repeat_band_crossings [dict values $new_nets] 0 1
 global_connect
 puts "row_eco: [expr {$repeated - $before_repeaters}] band repeaters on nets of the repair's new buffers across a tile"
 puts "row_eco: scan enable tree of [llength $enable_nets] nets and [expr {[llength $repair_nets] - [llength $enable_nets]}] nets over the slew limit repaired"
@@ -501,6 +505,49 @@ set values [dict values $arrivals]
 lappend pin_lines [format "tile pins after: %s" [join [lmap {name value} $arrivals {format "%s %.1f" $name $value}] ", "]]
 lappend pin_lines [format "spread %.1f ps" [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
 write_summary $build/eco_tile_pins.txt $pin_lines
+
+# SLEW ON THE FINAL WIRES
+# The route above moves nets, and a pin can end just over its slew limit (one
+# tile scan input at 320.6 ps against 319.9 ps on the build of the credit
+# windows). The driver of each such net takes the next faster threshold
+# flavour, which keeps its size, pins and wires.
+set faster {R L L SL}
+set slew_lines {}
+for {set round 0} {$round < 3} {incr round} {
+  with_output_to_variable slew_report {report_check_types -max_slew -violators}
+  set drivers {}
+  foreach {match pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $slew_report] {
+    set parts [split [string map {\\ {}} $pin] /]
+    set net NULL
+    if {[llength $parts] == 2} {
+      set inst [$block findInst [lindex $parts 0]]
+      if {$inst ne "NULL" && [$inst findITerm [lindex $parts 1]] ne "NULL"} {
+        set net [[$inst findITerm [lindex $parts 1]] getNet]
+      }
+    } elseif {[$block findBTerm [lindex $parts 0]] ne "NULL"} {
+      set net [[$block findBTerm [lindex $parts 0]] getNet]
+    }
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {[regexp {^(.*_ASAP7_75t_)(R|L)$} [[$driver getMaster] getName] -> stem flavour] && $driver ni $drivers} {
+      lappend drivers $driver
+      set held [$driver isDoNotTouch]
+      $driver setDoNotTouch 0
+      replace_cell [$driver getName] $stem[dict get $faster $flavour]
+      $driver setDoNotTouch $held
+      lappend slew_lines [format "%s %s%s to %s%s, for %s" [$driver getName] $stem $flavour $stem [dict get $faster $flavour] $pin]
+    }
+  }
+  if {![llength $drivers]} {
+    break
+  }
+}
+if {![llength $slew_lines]} {
+  lappend slew_lines "no pin over its slew limit"
+}
+write_summary $build/eco_slew.txt $slew_lines
 
 row_checks row_eco
 write_db $build/final.odb
