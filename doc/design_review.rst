@@ -479,8 +479,9 @@ covers it.
        pins at 702 to 746 ps at SS on sign-off's extraction.
      - serious
      - The windows now take the built tree's mean and spread at SS and FF
-       (623 and 493 ps, 4 and 14 ps), and an own check fails when the built
-       tree leaves them by more than 10 ps (mean) or 4 ps (spread). The
+       (now 594 and 470 ps, 6 and 8 ps, from release 1.1's tree), and an own
+       check fails when the built tree leaves them by more than 10 ps (mean)
+       or 4 ps (spread); it passes on the build of the credit windows. The
        tile then pads more for FF, which costs its setup at SS.
      - Run record Tile windows from the built tree; ``make own-checks``.
    * - G2
@@ -491,8 +492,11 @@ covers it.
        capacitance, and the ECO's re-route changed it. The tree's nets now
        carry a spacing rule and are routed first. A stage that routes them
        alone could not be made with the router, and the ECO still moves 11 of
-       37 nets, so the own check on the tree after its route fails.
-     - Run record Row clock tree spacing; tools notes, section Clock route.
+       37 nets, so the own check on the tree after its route fails. Band
+       repeaters in the rows under the tree made the router patch its M6
+       wires and moved the tile pins by 37 ps; those rows now take none.
+     - Run records Row clock tree spacing and Credit windows and band
+       repeaters; tools notes, section Clock route.
    * - G3
      - The row's detailed route closes only narrowly, and rows on changed
        tiles rested at 62,716 to 122,635 violations in channels 0/1 and 1/2.
@@ -501,8 +505,12 @@ covers it.
        into every channel on M6, the one east-west layer over the tiles, on
        top of the links. The floorplan change at that cause (its long hops on
        the free M8 tracks, its buffers out of the link channels) is not built.
-       The row on the tile of G1 and G4 routed to 0 violations.
-     - Run record Row congestion at the west channels.
+       The row routed to 0 violations on the tile of G1 and G4, on the
+       release 1.0 tile and on the tile of the credit windows; on the tile of
+       62% its global route left 43,992 tracks of overflow on M6 (95.9%) and
+       2,000 on M4.
+     - Run records Row congestion at the west channels and Row route
+       margin.
    * - G4
      - Hold padding in SLVT met the tile's setup in release 1.0's windows but
        broke the old IR share and the row's route.
@@ -531,6 +539,16 @@ covers it.
      - minor
      - The commands stand in the tools notes.
      - Tools, section Own checks run by hand.
+   * - G8
+     - Release 1.1's row missed setup by 91.1 ps on the X credits: the
+       credit crosses the neighbouring tile and reached the pin 48 to 453 ps
+       after the tile's reference, while the tile's constraints gave 80 ps
+       late and -15 ps early, so the tile padded it with 300 ps of slow cells.
+     - serious
+     - The credit inputs have their own window, 480 ps late and 0 ps early,
+       in the constraints and the port budgets. Repeaters on paths under 60
+       ps of slack are BUFx12f of LVT.
+     - Run record Credit windows and band repeaters.
 
 Review of the changed clock plan
 --------------------------------

@@ -316,3 +316,19 @@ Runs
      - 0
      - 0
      - T 779.8 ps at SS on sign-off's extraction; SIGNOFF OPEN at both levels; own checks 17 of 28
+   * - noc_row of release 1.1 on the release 1.0 tile, and on a tile of 62% (:doc:`noc_row_margin`)
+     - detailed route (release 1.0 tile); global route (tile of 62%)
+     - n/a (the gates on slack were set to report only)
+     - n/a
+     - n/a
+     - 44,113 and 50,608 tracks (M6 at 91.1% and 95.9%)
+     - 0 (release 1.0 tile)
+     - tile of 62%: 187.92 x 63.45 um, 63.5% routed
+   * - noc_tile with credit windows, noc_row ECO with band repeaters kept from under the tree (:doc:`noc_row_credit`)
+     - both levels to GDS, both whole sign-off runs with --record, flat timing, own checks
+     - tile -31.4, row -53.7 (sign-off); flat -40.6
+     - tile -3.47 ns, row -74.2 ns (sign-off)
+     - tile +6.7 at FF; row -0.5 at FF (sign-off); flat +2.4 at FF
+     - 39,378 tracks
+     - 0
+     - tile pins 599.3 ps at SS (spread 4.0 ps), T 776.4 ps; tile 29.2% SLVT, 20.83 mW
