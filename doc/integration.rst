@@ -138,7 +138,7 @@ channels. ``hclk`` clocks only the west end region. In ``shift`` both clocks
 run at 10 ns.
 
 The insertion delays of the final row, on sign-off's extraction, nominal
-(``make figures-row`` and the row's figures at FF in the run of release 1.1):
+(``make figures-row`` and the row's figures at FF in the run of release 1.2):
 
 .. list-table::
    :header-rows: 1
@@ -147,19 +147,19 @@ The insertion delays of the final row, on sign-off's extraction, nominal
      - SS
      - FF
    * - tile clock pins
-     - 593.7 ps (590.2 to 595.8)
-     - 470.4 ps (467.8 to 475.8)
+     - 601.8 ps (599.9 to 603.5)
+     - 475.2 ps (473.0 to 480.9)
    * - tile registers, through the tile's own tree
-     - 593.7 + 183.7 ps
-     - 470.4 + 129.5 ps
+     - 601.8 + 176.3 ps
+     - 475.2 + 120.9 ps
    * - row registers
-     - 782.3 ps (760.3 to 811.0)
-     - 582.6 ps (565.2 to 607.3)
+     - 775.6 ps (747.6 to 796.9)
+     - 579.9 ps (562.1 to 600.0)
    * - mean of all registers (T)
-     - 779.8 ps
-     - 591.3 ps
+     - 776.8 ps
+     - 588.0 ps
 
-``hclk`` reaches its registers in 55.7 to 69.5 ps at SS with OCV applied (the
+``hclk`` reaches its registers in 53.2 to 71.2 ps at SS with OCV applied (the
 row's final clock latency report). The row's Liberty views (section Views)
 fold the insertion into their clock-to-output and setup arcs. The chip must balance
 ``noc_clk`` of all eight rows to one another at their mean register arrival,

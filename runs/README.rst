@@ -332,3 +332,11 @@ Runs
      - 39,378 tracks
      - 0
      - tile pins 599.3 ps at SS (spread 4.0 ps), T 776.4 ps; tile 29.2% SLVT, 20.83 mW
+   * - noc_tile and noc_row, release 1.2: make signoff on a clean checkout of 28ceed3 (:doc:`release_1_2`)
+     - every level to GDS, both whole sign-off runs, hand-off, netlist runs, flat timing, own checks
+     - tile -31.4, row -49.7 (sign-off); flat -48.2
+     - tile -3.47 ns, row -65.1 ns (sign-off)
+     - tile +6.7 at FF; row -4.8 at FF, met at TT (sign-off); flat -1.2 at FF
+     - 0
+     - 0
+     - T 776.8 ps at SS on sign-off's extraction; SIGNOFF OPEN at both levels; own checks 20 of 28
