@@ -142,8 +142,8 @@ foreach iterm $sinks {
   }
   dict lappend tap_pins tap${nearest}$side $iterm
 }
-set feed_master BUFx12f_ASAP7_75t_L
-set tap_master BUFx12f_ASAP7_75t_L
+set feed_master BUFx12f_ASAP7_75t_SL
+set tap_master BUFx12f_ASAP7_75t_SL
 set tap_branch {}
 set tap_x {}
 set tap_nets {}
@@ -180,9 +180,12 @@ foreach name $clock_cells {
 
 # CLOCK TREES
 # A local tree is built on each register tap, and on hclk, which reaches only the
-# west end region. LVT cells, as in the tile.
-set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+# west end region. The taps, their delay chains and their trees are SLVT, as the
+# tile's tree is: the registers must meet the tile interiors at FF as well as at
+# SS, and in LVT, whose delay falls more from SS to FF, they came 16 ps early at
+# FF (run record Port windows as the row reads them).
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 set clock_max_skew 30
 set clock_cluster_size 24
 set tree_nets [lmap net $tap_nets {$net getName}]
@@ -232,7 +235,7 @@ proc chain_head {tap} {
 # from one round to the next as the routes of the clock nets changed. Above the
 # feeds the tree is alike for every tile by construction, and below them the wires
 # stay in one channel or end region.
-set delay_master BUFx4_ASAP7_75t_L
+set delay_master BUFx4_ASAP7_75t_SL
 set delay_step 28.0
 set delay_count 0
 for {set round 0} {$round < 6} {incr round} {

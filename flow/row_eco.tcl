@@ -2,6 +2,14 @@ source flow/row_setup.tcl
 
 load_fast_corner
 read_db $build/routed.odb
+
+# TIMING ON EXTRACTED WIRES
+# The routed stage's extraction is read back, because a new extraction here would
+# drop the router's patches from the database that is repaired. It goes in ahead
+# of the constraints, whose port budgets then count from the register that
+# sign-off picks on the same wires; read without wires, the reference clock came
+# 22 ps late at SS.
+read_spef $build/routed.spef
 set ::clock_tree_built 1
 read_sdc constraints/noc_row.func.sdc
 set_propagated_clock [all_clocks]
@@ -13,10 +21,6 @@ set_routing_layers -signal $row_layers -clock M6-M7
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.5
 
-# TIMING ON EXTRACTED WIRES
-# The routed stage's extraction is read back, because a new extraction here would
-# drop the router's patches from the database that is repaired.
-read_spef $build/routed.spef
 set before [list [worst_slack -max -corner SS] [total_negative_slack -max -corner SS] \
   [worst_slack -min -corner SS] [worst_slack -min -corner FF]]
 
@@ -134,7 +138,10 @@ global_route -start_incremental
 # the release 1.1 row's worst configuration path (-61.4 ps at sign-off), so a
 # net whose slack is under 60 ps gets a BUFx12f of LVT. BUFx12f on every net, at
 # 2.6 times the width, crowded the bands, and nets along them that the router
-# moved broke the slew limit by up to 72 ps.
+# moved broke the slew limit by up to 72 ps. The other nets get a BUFx6f of
+# LVT, at 1.4 times the width: behind a BUFx4 of RVT the slew repair put a
+# BUFx2 of RVT of about 100 ps, and the configuration hops from the west end
+# that read over 60 ps here ended at -31 ps.
 set band_rows [lmap row [$block getRows] {expr {[string match BAND_ROW_* [$row getName]] ? $row : [continue]}}]
 
 # The trunk and the H-tree run on M6 along the middle of the band below the
@@ -151,7 +158,7 @@ set band_rows [lmap row $band_rows {
   expr {abs(([$box yMin] + [$box yMax]) / 2 - $tree_band_y) < $tree_keepout ? [continue] : $row}
 }]
 set bands [$block findRegion bands]
-set repeater_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set repeater_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set strong_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set strong_slack 60
 set crossing [expr {150 * [$block getDbUnitsPerMicron]}]

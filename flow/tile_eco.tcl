@@ -8,22 +8,107 @@ define_scene SS -liberty $kit_libs(SS)
 define_scene FF -liberty $kit_libs(FF)
 
 read_db $build/routed.odb
+
+# TIMING ON EXTRACTED WIRES
+# The routed stage's extraction is read back, because a new extraction here
+# would drop the router's patches from the database that is repaired. It goes
+# in ahead of the constraints, whose port budgets then count from the register
+# that sign-off picks on the same wires; read on estimates, the reference clock
+# came 3 ps early at FF, and the padding grew by as much.
+read_spef $build/routed.spef
 set ::clock_tree_built 1
 read_sdc constraints/noc_tile.func.sdc
 set_propagated_clock [all_clocks]
 source $kit_rc_script
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
-
-# TIMING ON EXTRACTED WIRES
-# The routed stage's extraction is read back, because a new extraction here
-# would drop the router's patches from the database that is repaired.
-read_spef $build/routed.spef
 set before [list [worst_slack -max -corner SS] [total_negative_slack -max -corner SS] \
   [worst_slack -min -corner SS] [worst_slack -min -corner FF]]
 
-# CELLS BEFORE REPAIR
+# HOLD PADDING ON THE PORT INPUTS
+# The padding in front of the Y and local port registers goes in at the tree
+# stage on placement estimates, and routed it held up to 19 ps more than the FF
+# hold check needs, which costs about 1.8 times as much setup at SS. Hold
+# buffers come out of each chain, nearest the register first, while the FF and
+# SS hold slack stay above trim_margin, which is above the repair's margin so
+# that the repair below puts none back.
 set block [ord::get_db_block]
+set trim_margin 6.0
+proc stage_delays {path} {
+  set delays {}
+  set points [get_property $path points]
+  for {set index 0} {$index + 2 < [llength $points]} {incr index} {
+    set pin [get_property [lindex $points $index] pin]
+    set name [get_full_name $pin]
+    if {![regexp {^(hold\d+)/A$} $name -> inst]} {
+      continue
+    }
+    set after [lindex $points [expr {$index + 2}]]
+    dict set delays $inst [expr {[get_property $after arrival] - [get_property [lindex $points $index] arrival]}]
+  }
+  return $delays
+}
+proc chain_buffer {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+    return NULL
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {[llength [$input getITerms]] != 2 || [llength [$output getITerms]] != 2
+      || [llength [$input getBTerms]] || [llength [$output getBTerms]]} {
+    return NULL
+  }
+  return $inst
+}
+set trimmed 0
+set trimmed_nets {}
+foreach port [get_ports {yp_in_* ym_in_* lcl_in_* lcl_out_ready}] {
+  set fast [find_timing_paths -from $port -path_delay min -corner FF]
+  set slow [find_timing_paths -from $port -path_delay min -corner SS]
+  if {$fast eq "" || $slow eq ""} {
+    continue
+  }
+  set spare_ff [expr {[get_property $fast slack] - $trim_margin}]
+  set spare_ss [expr {[get_property $slow slack] - $trim_margin}]
+  set delays_ff [stage_delays $fast]
+  set delays_ss [stage_delays $slow]
+  foreach inst [lreverse [dict keys $delays_ff]] {
+    if {![dict exists $delays_ss $inst]} {
+      break
+    }
+    set cut_ff [dict get $delays_ff $inst]
+    set cut_ss [dict get $delays_ss $inst]
+    if {$cut_ff > $spare_ff || $cut_ss > $spare_ss} {
+      break
+    }
+    set cell [chain_buffer $inst]
+    if {$cell eq "NULL"} {
+      break
+    }
+    set upstream [[$cell findITerm A] getNet]
+    set downstream [[$cell findITerm Y] getNet]
+    foreach iterm [$downstream getITerms] {
+      set load [$iterm getInst]
+      if {$load ne $cell} {
+        set held [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $upstream
+        $load setDoNotTouch $held
+      }
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $downstream
+    lappend trimmed_nets [$upstream getName]
+    set spare_ff [expr {$spare_ff - $cut_ff}]
+    set spare_ss [expr {$spare_ss - $cut_ss}]
+    incr trimmed
+  }
+}
+puts "eco: $trimmed hold buffers taken out of the port input chains"
+
+# CELLS BEFORE REPAIR
 set placed_before [dict create]
 foreach inst [$block getInsts] {
   dict set placed_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -74,6 +159,12 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set touched [$net getName] $net
     }
+  }
+}
+foreach name $trimmed_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
   }
 }
 dict for {name net} $touched {
@@ -129,7 +220,7 @@ foreach scene {SS FF} {
     [worst_slack -max -corner $scene] [total_negative_slack -max -corner $scene] \
     [worst_slack -min -corner $scene] [total_negative_slack -min -corner $scene]]
 }
-lappend summary "new or changed cells $changed_cells" "nets routed again [dict size $touched]" \
+lappend summary "hold buffers taken out of port input chains $trimmed" "new or changed cells $changed_cells" "nets routed again [dict size $touched]" \
   "router DRC violations $drc_count" "antenna violations $antenna_count"
 set report [open $build/final_summary.txt w]
 puts $report [join $summary \n]

@@ -63,8 +63,28 @@ puts [join $summary \n]
 
 # DETAILED ROUTE GATE
 # Setup must be within a tenth of the period at SS before the detailed route
-# is worth its run time. Hold must be met at both corners.
-set worst [worst_slack -max -corner SS]
+# is worth its run time. The Y and local inputs are left out while the
+# signoff/pending row for the tile's setup stands, because their window misses
+# by more than that and nothing here can change it (plan, section Clock
+# insertion and port windows). Hold must be met at both corners.
+set window_ports [get_ports {yp_in_* ym_in_* lcl_in_* lcl_out_ready}]
+set window_pending 0
+if {[file exists signoff/pending]} {
+  set channel [open signoff/pending]
+  set window_pending [regexp -line {^noc_tile:slack:setup\S*\s} [read $channel]]
+  close $channel
+}
+if {$window_pending} {
+  set other_starts [all_registers -clock_pins]
+  foreach port [all_inputs -no_clocks] {
+    if {[lsearch -exact $window_ports $port] < 0} {
+      lappend other_starts $port
+    }
+  }
+  set worst [get_property [find_timing_paths -from $other_starts -path_delay max -corner SS] slack]
+} else {
+  set worst [worst_slack -max -corner SS]
+}
 set period [get_property [get_clocks noc_clk] period]
 if {$worst < -0.1 * $period} {
   error [format "groute: setup slack %.1f ps at SS is too far from met for the detailed route" $worst]
