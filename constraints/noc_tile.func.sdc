@@ -52,6 +52,27 @@ set row_ocv_early [expr {$port_wire_ff - $ocv_share * $tile_pin_latency_ff - $ti
 set y_late [expr {390 + $row_ocv_late}]
 set local_late [expr {285 + $row_ocv_late}]
 
+# The row as built reads its inputs into us about 25 ps later at SS than the
+# terms above give, and the Y credits about 30 ps later: the late edges of its
+# tree are slower than the early ones, so its OCV comes to about 12% of T. At
+# FF it reads them 3 ps later than the terms give, and its outputs from us 33
+# ps earlier at SS and 12 ps later at FF. The offsets are these differences,
+# less up to 3 ps, between our slack and the row's worst tile at each Y and
+# local port on the final parasitics (make port-windows), and the own checks
+# fail when we read a port more than 3 ps better than the row does.
+set row_late_offset 26
+set row_early_offset -2
+set credit_late_offset 31
+set output_late_offset -28
+set output_early_offset -2
+set input_late [expr {$y_late + $row_late_offset}]
+set credit_late [expr {$y_late + $credit_late_offset}]
+set local_input_late [expr {$local_late + $row_late_offset}]
+set input_early [expr {$row_ocv_early - $row_early_offset}]
+set output_late [expr {$y_late + $output_late_offset}]
+set local_output_late [expr {$local_late + $output_late_offset}]
+set output_early [expr {$row_ocv_early - $output_early_offset}]
+
 # Inputs from the row's own registers share the tree with the tile down to the
 # last branch, which leaves about 200 ps unshared at FF, so they may come 15 ps
 # early.
@@ -80,19 +101,22 @@ set_output_delay {*}$outside -max 100 $x_outputs
 set_output_delay {*}$outside -min 0 $x_outputs
 
 # Y links and local port
-set y_inputs [get_ports {yp_in_* ym_in_*}]
+set y_inputs [get_ports {yp_in_flit* yp_in_valid ym_in_flit* ym_in_valid}]
+set y_credit_inputs [get_ports {yp_in_credit* ym_in_credit*}]
 set y_outputs [get_ports {yp_out_* ym_out_*}]
-set_input_delay {*}$outside -max $y_late $y_inputs
-set_input_delay {*}$outside -min $row_ocv_early $y_inputs
-set_output_delay {*}$outside -max $y_late $y_outputs
-set_output_delay {*}$outside -min $row_ocv_early $y_outputs
+set_input_delay {*}$outside -max $input_late $y_inputs
+set_input_delay {*}$outside -min $input_early $y_inputs
+set_input_delay {*}$outside -max $credit_late $y_credit_inputs
+set_input_delay {*}$outside -min $input_early $y_credit_inputs
+set_output_delay {*}$outside -max $output_late $y_outputs
+set_output_delay {*}$outside -min $output_early $y_outputs
 
 set local_inputs [get_ports {lcl_in_valid lcl_in_head lcl_in_tail lcl_in_user* lcl_in_data* lcl_out_ready}]
 set local_outputs [get_ports {lcl_in_ready lcl_out_valid lcl_out_head lcl_out_tail lcl_out_mark lcl_out_user* lcl_out_data*}]
-set_input_delay {*}$outside -max $local_late $local_inputs
-set_input_delay {*}$outside -min $row_ocv_early $local_inputs
-set_output_delay {*}$outside -max $local_late $local_outputs
-set_output_delay {*}$outside -min $row_ocv_early $local_outputs
+set_input_delay {*}$outside -max $local_input_late $local_inputs
+set_input_delay {*}$outside -min $input_early $local_inputs
+set_output_delay {*}$outside -max $local_output_late $local_outputs
+set_output_delay {*}$outside -min $output_early $local_outputs
 
 # Configuration and reset come from the last cfg_pipe stage beside the west
 # edge, timed like an X link input.

@@ -549,6 +549,20 @@ covers it.
        in the constraints and the port budgets. Repeaters on paths under 60
        ps of slack are BUFx12f of LVT.
      - Run record Credit windows and band repeaters.
+   * - G9
+     - Release 1.2's tile read its Y and local inputs 18 ps better at SS and
+       13 ps better at FF than the row did at its worst tile, so the tile met
+       hold at FF (+7.6 ps) where the row missed it (-4.8 ps). The window model
+       takes 10% of T for OCV where the row's slower late edges take about
+       12%, and the row's LVT taps put its registers 16 ps before the tile
+       interiors at FF.
+     - serious
+     - The tile's windows take offsets read on the built row, and an own check
+       compares both levels' slack at every Y and local port. The row's taps
+       are SLVT. Both ECO stages read their parasitics before the constraints,
+       so that the port budgets count from sign-off's reference register.
+     - Run record Port windows as the row reads them; own check of the port
+       offsets.
 
 Review of the changed clock plan
 --------------------------------

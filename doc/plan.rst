@@ -874,7 +874,8 @@ The tile's own port budgets are derived from the row and are not locked.
        its setup (about 30 ps for the scan flop at SS), the wire and the skew
        between the row's tree and the tile's own tree
    * - ``yp_``, ``ym_``, ``lcl_``
-     - the row budgets above plus the short wire to the row pin
+     - the row budgets above plus the short wire to the row pin and the row's
+       OCV, as the row reads them (section Clock insertion and port windows)
      - the tile's north and south pins face the row pins
    * - ``cfg_``, ``noc_rst_n``
      - registered
@@ -1048,6 +1049,41 @@ lowest in SLVT (1.60 to 1.67 for BUFx2 and BUFx4 at 10 ps input slew, against
 setup at sign-off (+8.1 ps), but its static drop rose over 0.3% and the row did
 not route on it (run record Tile hold padding of SLVT buffers). Under the IR
 share of 0.45% the tile pads in SLVT alone again.
+
+The model is not what the row reads. Its late edges are slower than its early
+ones, so the late arrival at a node of its tree stands about 6% over the mean
+and the early one 6% under it, and OCV takes about 12% of T, not 10%. Its
+registers must also meet the tile interiors at FF as well as at SS, which the
+row's taps do only when they are built of the same SLVT cells as the tile's
+tree. The tile's constraints therefore take offsets on top of the model,
+measured on the built row by ``make port-windows``: the tile alone and the row
+at its worst tile are timed at every Y and local port, setup at SS and hold at
+FF, on their final parasitics, and the own checks fail when the tile reads any
+port more than 3 ps better than the row does. With the offsets right, both
+levels read these ports alike, the hold padding is the row's, and the setup
+miss at SS is one figure, the window's deficit (run record Port windows as the
+row reads them).
+
+.. list-table:: Offsets in the tile's constraints, against the model above
+   :header-rows: 1
+
+   * - ports
+     - late at SS
+     - early at FF
+   * - Y flit and valid inputs, local inputs
+     - 26 ps later
+     - 2 ps less early
+   * - Y credit inputs
+     - 31 ps later
+     - 2 ps less early
+   * - Y and local outputs
+     - 28 ps less late
+     - 2 ps less early
+
+The tile's ECO takes hold buffers out of the Y and local input chains while the
+hold slack at FF and SS stays above 6 ps, because the padding goes in at the
+tree stage on placement estimates and held up to 19 ps more than needed once
+routed.
 
 Other paths
 ~~~~~~~~~~~

@@ -1,4 +1,4 @@
-.PHONY: figures-row own-checks parasitics-check
+.PHONY: figures-row own-checks parasitics-check port-windows
 
 # ROW FIGURES
 # SLVT share of the row's own cells, outline, channels and end regions from the
@@ -56,6 +56,25 @@ $(ROW)/clock_route.tsv: $(ROW)/clock_nets_routed.tsv $(ROW)/clock_nets_final.tsv
 	scripts/compare_clock_nets.py --before $(ROW)/clock_nets_routed.tsv --after $(ROW)/clock_nets_final.tsv \
 	  --out $(ROW)/clock_route.txt --table $@
 
+# PORT WINDOWS
+# Slack at the Y and local ports, setup at SS and hold at FF, of the tile alone
+# under its own constraints and of the row at the worst of its eight tiles, on
+# the final parasitics. The tile's windows hold when it reads no port better
+# than the row does.
+port_slack = PORT_LEVEL=$(1) PORT_CORNER=$(2) PORT_OUT=$(3) FLOW_TILE=$(TILE) \
+  $(call layout,$(if $(filter tile,$(1)),$(TILE),$(ROW)),scripts/port_slack.tcl,$(basename $(3)).log)
+
+$(TILE)/port_slack_%.tsv: $(TILE)/final.odb $(TILE)/final.spef constraints/noc_tile.func.sdc scripts/port_slack.tcl
+	$(call port_slack,tile,$*,$@)
+$(ROW)/port_slack_%.tsv: $(ROW)/final.odb $(ROW)/final.spef $(TILE)/noc_tile_%.lib constraints/noc_row.func.sdc scripts/port_slack.tcl
+	$(call port_slack,row,$*,$@)
+$(ROW)/port_offsets.tsv: $(TILE)/port_slack_SS.tsv $(TILE)/port_slack_FF.tsv $(ROW)/port_slack_SS.tsv \
+  $(ROW)/port_slack_FF.tsv scripts/compare_port_slack.py
+	scripts/compare_port_slack.py --tile-ss $(TILE)/port_slack_SS.tsv --tile-ff $(TILE)/port_slack_FF.tsv \
+	  --row-ss $(ROW)/port_slack_SS.tsv --row-ff $(ROW)/port_slack_FF.tsv --out $(ROW)/port_offsets.txt --table $@
+
+port-windows: $(ROW)/port_offsets.tsv
+
 # TARGETS
 # Every figure that sign-off does not judge against its target, one PASS or
 # FAIL line each. CHECK_LIMITS takes FIGURE:least=VALUE or FIGURE:most=VALUE
@@ -64,9 +83,9 @@ CHECK_LIMITS ?=
 OWN_CHECKS := build/own_checks.txt
 
 own-checks: $(TILE)/figures.tsv $(ROW)/figures.tsv $(ROW)/figures_FF.tsv $(FLAT_FINAL)/flat_timing.rpt \
-  $(TILE)/parasitics.tsv $(ROW)/parasitics.tsv $(ROW)/clock_route.tsv constraints/noc_tile.func.sdc \
+  $(TILE)/parasitics.tsv $(ROW)/parasitics.tsv $(ROW)/clock_route.tsv $(ROW)/port_offsets.tsv constraints/noc_tile.func.sdc \
   scripts/check_targets.py
 	scripts/check_targets.py --tile $(TILE)/figures.tsv --row $(ROW)/figures.tsv --flat $(FLAT_FINAL) \
 	  --row-ff $(ROW)/figures_FF.tsv --tile-sdc constraints/noc_tile.func.sdc \
-	  --parasitics $(TILE)/parasitics.tsv --parasitics $(ROW)/parasitics.tsv --parasitics $(ROW)/clock_route.tsv \
+	  --parasitics $(TILE)/parasitics.tsv --parasitics $(ROW)/parasitics.tsv --parasitics $(ROW)/clock_route.tsv --parasitics $(ROW)/port_offsets.tsv \
 	  $(addprefix --set ,$(CHECK_LIMITS)) | tee $(OWN_CHECKS)

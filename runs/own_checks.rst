@@ -33,9 +33,14 @@ How it runs
      - ``scripts/flat_timing.tcl``
      - final netlists and parasitics of both levels
      - ``summary.tsv`` for each mode and corner
+   * - ``port-windows``
+     - ``scripts/port_slack.tcl``, ``scripts/compare_port_slack.py``
+     - final ``final.odb`` and ``final.spef`` of both levels, the tile's views
+     - ``port_slack_SS.tsv`` and ``port_slack_FF.tsv`` in both build folders,
+       ``port_offsets.txt`` and ``port_offsets.tsv`` in the row's
    * - ``own-checks``
      - ``scripts/check_targets.py``
-     - the three above and ``signoff/pending``
+     - the four above and ``signoff/pending``
      - ``build/own_checks.txt``
 
 The checker prints one PASS or FAIL line a target with its figure and exits 1
@@ -102,6 +107,11 @@ tile interior is its clock pin plus the tile's own insertion in its SS view.
      - at most 60 ps
      - plan, Tile ports: the 100 ps before the edge on the X outputs holds
        setup (30 ps), wire (10 ps) and the skew between the two trees
+   * - the tile's slack less the row's at its worst tile, at every Y and
+       local port, setup at SS and hold at FF, for five groups of ports
+     - at most 3 ps
+     - plan, Clock insertion and port windows: the tile's windows are the
+       row's reading as built
    * - flat setup, func and shift at SS
      - WNS at least 0
      - plan, Clocks and modes (setup at SS, hold at SS and FF)

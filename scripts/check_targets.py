@@ -38,6 +38,15 @@ for corner in ("SS", "FF"):
                     f"window_latency_{corner}", -WINDOW_MARGIN, WINDOW_MARGIN, "ps", "tile_windows"))
     TARGETS.append((f"row tile pins at {corner} against the tile's constraints, spread less spread",
                     f"window_spread_{corner}", None, SPREAD_MARGIN, "ps", "tile_windows"))
+# The tile's Y and local windows must not let it read a port better than the
+# row reads the same port at its worst tile (plan, section Clock insertion and
+# port windows).
+PORT_OFFSET_MARGIN = 3.0
+for group in ("Y inputs", "Y credit inputs", "local inputs", "Y outputs", "local outputs"):
+    tag = group.lower().replace(" ", "_")
+    for check, corner in (("setup", "SS"), ("hold", "FF")):
+        TARGETS.append((f"tile's {check} slack at {corner} less the row's, {group}", f"port_offset_{check}_{tag}",
+                        None, PORT_OFFSET_MARGIN, "ps", None))
 for mode in ("func", "shift"):
     TARGETS.append((f"flat setup WNS, {mode} at SS", f"flat_setup_{mode}_SS", 0.0, None, "ps", "flat_timing"))
     for corner in ("SS", "FF"):

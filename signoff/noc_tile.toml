@@ -27,25 +27,37 @@ reason = "the scan flops are swapped in after the floorplan and stitched after g
 # Port budgets of the tile, from the row's budgets and its channel registers
 # (constraints/noc_tile.func.sdc gives the reasons).
 # Ports that face the row's ports carry the row's OCV on its tree down to the
-# tile pin (the constraints derive it): 72 ps more at SS than the row's budget,
-# and 35 ps early at FF. Inputs from the row's registers may come 15 ps early.
+# tile pin (the constraints derive it): 82 ps more at SS than the row's budget,
+# and 46 ps early at FF. On top, each takes the row's reading as built: inputs
+# 26 ps later (Y credits 31 ps) and 2 ps less early, outputs 28 ps less late
+# and 2 ps less early. Inputs from the row's registers may come 15 ps early.
+[[timing.port]]
+name = "yp_in_credit*"
+modes = ["func"]
+input_ns = [-0.044, 0.503]
+
+[[timing.port]]
+name = "ym_in_credit*"
+modes = ["func"]
+input_ns = [-0.044, 0.503]
+
 [[timing.port]]
 name = "yp_*"
 modes = ["func"]
-input_ns = [-0.035, 0.461]
-output_ns = [-0.035, 0.461]
+input_ns = [-0.044, 0.498]
+output_ns = [-0.044, 0.444]
 
 [[timing.port]]
 name = "ym_*"
 modes = ["func"]
-input_ns = [-0.035, 0.461]
-output_ns = [-0.035, 0.461]
+input_ns = [-0.044, 0.498]
+output_ns = [-0.044, 0.444]
 
 [[timing.port]]
 name = "lcl_*"
 modes = ["func"]
-input_ns = [-0.035, 0.356]
-output_ns = [-0.035, 0.356]
+input_ns = [-0.044, 0.393]
+output_ns = [-0.044, 0.339]
 
 # X credits cross the neighbouring tile from the link's credit register.
 [[timing.port]]
