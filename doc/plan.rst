@@ -1059,7 +1059,10 @@ tree. The tile's constraints therefore take offsets on top of the model,
 measured on the built row by ``make port-windows``: the tile alone and the row
 at its worst tile are timed at every Y and local port, setup at SS and hold at
 FF, on their final parasitics, and the own checks fail when the tile reads any
-port more than 3 ps better than the row does. With the offsets right, both
+port more than 3 ps better than the row does. Flat timing of both levels reads
+hold at these inputs about 4 ps worse than the row does through the tile's
+view, and setup about 11 ps better, which the offsets do not cover. With the
+offsets right, both
 levels read these ports alike, the hold padding is the row's, and the setup
 miss at SS is one figure, the window's deficit (run record Port windows as the
 row reads them).

@@ -340,3 +340,19 @@ Runs
      - 0
      - 0
      - T 776.8 ps at SS on sign-off's extraction; SIGNOFF OPEN at both levels; own checks 20 of 28
+   * - noc_tile with windows as the row reads them and trimmed padding, noc_row with SLVT taps and BUFx6f band repeaters, second build (:doc:`port_windows`)
+     - both levels to GDS, both whole sign-off runs, flat timing, port windows
+     - tile -43.2, row -39.3 (sign-off); flat -27.9
+     - tile -9.29 ns, row -60.9 ns (sign-off)
+     - tile +4.7, row +5.1 (sign-off); flat -3.3 at FF
+     - 0
+     - 0
+     - tile pins 608.0 ps at SS (spread 2.9 ps), T 789.8 ps; the levels agree within 1 ps at every Y and local input
+   * - noc_row with two free tracks beside the tree (:doc:`port_windows`)
+     - detailed route and ECO, flow's figures
+     - -32.3 (flow)
+     - -47.8 ns (flow)
+     - -12.4 at FF (flow)
+     - 0
+     - 0
+     - tile pins 639.4 to 642.9 ps at SS, 33 ps later than with one free track
