@@ -178,64 +178,6 @@ global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 
-# SLVT SHARE
-# The plan caps SLVT at 35% of a level's cells. The padding and the repairs took
-# the tile to 35.8%, so the SLVT cells off the clock tree with the most setup
-# slack at SS take the LVT cell of the same footprint, which keeps their pins
-# and wires, until the share is under slvt_target. LVT is slower, so hold only
-# gains, and a cell with at least slvt_spare of slack loses a few ps of it.
-set slvt_target 0.34
-set slvt_spare 150.0
-proc flavour_counts {} {
-  set total 0
-  set slvt 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE"} {
-      incr total
-      if {[string match *_SL [[$inst getMaster] getName]]} {
-        incr slvt
-      }
-    }
-  }
-  return [list $total $slvt]
-}
-lassign [flavour_counts] cell_count slvt_count
-set excess [expr {$slvt_count - int($slvt_target * $cell_count)}]
-set slvt_swaps 0
-if {$excess > 0} {
-  set candidates {}
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[[$inst getMaster] getType] ne "CORE" || ![regexp {^(.*_ASAP7_75t_)SL$} $master -> stem]} {
-      continue
-    }
-    set output ""
-    set on_clock 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-        set on_clock 1
-      }
-      if {[$iterm isOutputSignal]} {
-        set output [$iterm getMTerm]
-      }
-    }
-    if {$on_clock || $output eq "" || [$inst isDoNotTouch]} {
-      continue
-    }
-    set slack [get_property [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/[$output getName]] slack_max]
-    if {$slack >= $slvt_spare} {
-      lappend candidates [list $slack [$inst getName] ${stem}L]
-    }
-  }
-  foreach candidate [lrange [lsort -real -decreasing -index 0 $candidates] 0 [expr {$excess - 1}]] {
-    replace_cell [lindex $candidate 1] [lindex $candidate 2]
-    incr slvt_swaps
-  }
-}
-lassign [flavour_counts] cell_count slvt_count
-puts [format "eco: %d SLVT cells to LVT, SLVT %.2f%% of %d cells" $slvt_swaps [expr {100.0 * $slvt_count / $cell_count}] $cell_count]
-
 # FILLERS
 # Every threshold flavour has its own fillers, and a gap takes those of its
 # neighbours' implant. They carry no signal metal, so they go in after the route.
@@ -278,7 +220,7 @@ foreach scene {SS FF} {
     [worst_slack -max -corner $scene] [total_negative_slack -max -corner $scene] \
     [worst_slack -min -corner $scene] [total_negative_slack -min -corner $scene]]
 }
-lappend summary "hold buffers taken out of port input chains $trimmed" "SLVT cells swapped to LVT $slvt_swaps" "new or changed cells $changed_cells" "nets routed again [dict size $touched]" \
+lappend summary "hold buffers taken out of port input chains $trimmed" "new or changed cells $changed_cells" "nets routed again [dict size $touched]" \
   "router DRC violations $drc_count" "antenna violations $antenna_count"
 set report [open $build/final_summary.txt w]
 puts $report [join $summary \n]
