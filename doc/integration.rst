@@ -138,7 +138,7 @@ channels. ``hclk`` clocks only the west end region. In ``shift`` both clocks
 run at 10 ns.
 
 The insertion delays of the final row, on sign-off's extraction, nominal
-(``make figures-row`` and the row's figures at FF in the run of release 1.2):
+(``make figures-row`` and the row's figures at FF in the run of release 1.3):
 
 .. list-table::
    :header-rows: 1
@@ -147,19 +147,19 @@ The insertion delays of the final row, on sign-off's extraction, nominal
      - SS
      - FF
    * - tile clock pins
-     - 601.8 ps (599.9 to 603.5)
-     - 475.2 ps (473.0 to 480.9)
+     - 608.0 ps (606.1 to 609.0)
+     - 480.8 ps (477.9 to 485.3)
    * - tile registers, through the tile's own tree
-     - 601.8 + 176.3 ps
-     - 475.2 + 120.9 ps
+     - 608.0 + 181.2 ps
+     - 480.8 + 125.9 ps
    * - row registers
-     - 775.6 ps (747.6 to 796.9)
-     - 579.9 ps (562.1 to 600.0)
+     - 790.3 ps (773.6 to 807.5)
+     - 601.3 ps (589.2 to 617.3)
    * - mean of all registers (T)
-     - 776.8 ps
-     - 588.0 ps
+     - 789.8 ps
+     - 604.0 ps
 
-``hclk`` reaches its registers in 53.2 to 71.2 ps at SS with OCV applied (the
+``hclk`` reaches its registers in 48.1 to 59.6 ps at SS with OCV applied (the
 row's final clock latency report). The row's Liberty views (section Views)
 fold the insertion into their clock-to-output and setup arcs. The chip must balance
 ``noc_clk`` of all eight rows to one another at their mean register arrival,

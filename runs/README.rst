@@ -356,3 +356,19 @@ Runs
      - 0
      - 0
      - tile pins 639.4 to 642.9 ps at SS, 33 ps later than with one free track
+   * - noc_tile and noc_row, release 1.3: make signoff on a clean checkout of 622861d (:doc:`release_1_3`)
+     - every level to GDS, both whole sign-off runs, hand-off, netlist runs, flat timing, own checks
+     - tile -43.2, row -39.3 (sign-off); flat -27.9
+     - tile -9.29 ns, row -60.9 ns (sign-off)
+     - tile +4.7 at FF; row +5.1 at FF, met at every corner (sign-off); flat -3.3 at FF
+     - 0
+     - 0
+     - T 789.8 ps at SS on sign-off's extraction; SIGNOFF OPEN at both levels; own checks 27 of 38, tile SLVT 35.83%
+   * - noc_tile with 728 SLVT cells swapped to LVT in its ECO, noc_row on it (:doc:`release_1_3`)
+     - tile to GDS; row to its detailed route
+     - tile -42.4 (flow)
+     - tile -9.08 ns (flow)
+     - tile +5.0 at FF (flow)
+     - 0
+     - 64,822 (row, the router's "this layout does not close")
+     - tile SLVT 34.00%

@@ -147,6 +147,19 @@ model alone (80 ps late), and the row read the reset path from ``cfg_pipe_5``
 at -1.3 ps on the second build. ``make port-windows`` covers only the Y and
 local ports.
 
+Clean rebuild
+-------------
+
+``make signoff`` on a clean checkout of 622861d, with the offsets of the
+second build, reproduced its layouts byte for byte and its sign-off verdicts
+(run record Release 1.3). Its own checks found the tile's SLVT share at
+35.83%, over the plan's 35%, and the model's terms in the tile's constraints
+14.0 and 10.8 ps under the built tree; a swap of 728 SLVT cells to LVT in the
+tile's ECO moved the row's placement, and the row's route did not close on it.
+Both misses stay listed. The model's terms were left as they are because new
+terms synthesize the tile again, which moved its reset input by 62 ps in the
+third build.
+
 Tried and dropped
 -----------------
 

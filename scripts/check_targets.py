@@ -7,7 +7,7 @@ import sys
 # TARGETS
 # name, figure, least, most, unit, pending row that lists a known miss
 TARGETS = [
-    ("tile SLVT share", "tile_slvt_share", None, 35.0, "%", None),
+    ("tile SLVT share", "tile_slvt_share", None, 35.0, "%", "tile_slvt"),
     ("row SLVT share, own cells", "row_slvt_share", None, 35.0, "%", None),
     ("tile utilization, 62% within 1 point", "tile_utilization", 61.0, 63.0, "%", "tile_utilization"),
     ("row outline, about 24:1", "row_outline_ratio", 23.5, 24.5, ":1", "row_outline"),

@@ -18,38 +18,45 @@ The routed tile (187.9 x 72.6 um), signals on M2 to M5.
 
 ## Status
 
-The design is not signed off. **Release 1.2 is commit 28ceed3**: one
+The design is not signed off. **Release 1.3 is commit 622861d**: one
 `make signoff` on a clean checkout of it rebuilt both levels from the RTL and
-ran every sign-off step (run record [Release 1.2](runs/release_1_2.rst)); the
-figures below are from that run. Release 1.1 (af7e2af) and release 1.0
-(e4a54dd) stay buildable from their commits. Since release 1.1 the tile's X
-credit inputs have their own window, the row's band repeaters keep out of the
-rows under the clock tree and are strong on paths short of slack, and the
-tile's windows take release 1.1's tree (run record Credit windows and band
-repeaters).
+ran every sign-off step (run record [Release 1.3](runs/release_1_3.rst)); the
+figures below are from that run, and the layouts came out byte-identical to
+the working build's. Later commits change only documents, pictures, the
+texts of the pending rows and the row that the own checks name for the SLVT
+share, and a step that was tried and taken out again. Releases 1.2
+(28ceed3), 1.1 (af7e2af) and 1.0 (e4a54dd) stay buildable from their commits.
+Since release 1.2 the tile's Y and local windows are the row's reading as
+built, checked port by port, the row's clock taps are SLVT, and both ECO
+stages read their port budgets as sign-off does (run record Port windows as
+the row reads them).
 
 * The tile ends SIGNOFF OPEN: 27 checks pass, DRC, LVS, IR drop, clocks,
   hold, mutants and every function check among them. It misses setup by
-  31.4 ps at SS on its Y inputs: the hold padding for FF costs about twice its
-  delay at SS, more than the Y window leaves.
+  43.2 ps at SS on its Y inputs, which is the row's whole Y window deficit:
+  the hold padding for FF costs about 1.8 times its delay at SS, on top of
+  about 12% of the tree's insertion for OCV. Its SLVT share is 35.83%, over
+  the plan's 35% at each level.
 * The row ends SIGNOFF OPEN: 28 checks pass, DRC, LVS, routing, slew
   and the other electrical limits, IR drop, clocks, crossings, equivalence,
   gate-level simulation, power, mutants and every function check among them.
-  It misses setup by 49.7 ps at SS, on the Y inputs into the tiles and on one
-  configuration hop across two tiles, and hold by 4.8 ps at FF on Y inputs; its `levels` check is open on the tile. The
-  credit paths of release 1.1 (-91.1 ps) meet. Flat timing misses setup by
-  48.2 ps and hold by 1.2 ps at FF on the same paths.
-* The row's tree reaches the tile pins at 601.8 ps at SS with a spread of
-  3.6 ps, and T is 776.8 ps, against the plan's 517 and 714 ps (run record
-  Row clock tree spacing). The tile's windows and the built tree agree within
-  8 ps.
-* The tile of 62% utilization gives a row whose global route leaves 95.9% of
-  M6's adjusted capacity used and 50,608 tracks of overflow, where the row
-  routes clean at the tile's present height (run record Row route margin).
-  The tile's core is held at that height, at 54.8% and 21.1:1. The cause, the
-  configuration fan-out from the west end dropping into channels 0/1 and 1/2,
-  is measured (run record Row congestion at the west channels), and the
-  floorplan change at it is not built.
+  It meets hold at every corner and misses setup by 39.3 ps at SS, on the Y
+  inputs into the tiles; its `levels` check is open on the tile. The tile and
+  the row read every Y and local input alike within 1 ps. Flat timing misses
+  setup by 27.9 ps and hold by 3.3 ps at FF on the same inputs of tile 0.
+* The row's tree reaches the tile pins at 608.0 ps at SS with a spread of
+  2.9 ps, and T is 789.8 ps, against the plan's 517 and 714 ps (run record
+  Row clock tree spacing). The row's ECO moves the tree's wires, which come
+  out about 65 ps slower than after the detailed route.
+* The row's detailed route closes only narrowly: a tile changed in nothing but
+  728 threshold swaps moved the row's timing-driven placement, and the route
+  stopped at 64,822 violations. The tile of 62% utilization gives a row whose
+  global route leaves 95.9% of M6's adjusted capacity used and 50,608 tracks
+  of overflow (run record Row route margin). The tile's core is held at the
+  present height, at 55.2% and 21.1:1. The cause, the configuration fan-out
+  from the west end dropping into channels 0/1 and 1/2, is measured (run
+  record Row congestion at the west channels), and the floorplan change at it
+  is not built.
 * Hand-off views of both levels build with `make handoff` and are read back
   by it; the bump table and the integration notes are in
   [doc/bumps.rst](doc/bumps.rst) and [doc/integration.rst](doc/integration.rst).
@@ -57,50 +64,55 @@ repeaters).
 Known weaknesses, beyond the open list:
 
 * Every change of the tile or of the row's ECO can move the row's tree: band
-  repeaters under it moved the tile pins by 37 ps, and the ECO still moves 13
+  repeaters under it moved the tile pins by 37 ps, and the ECO still moves 12
   of the tree's 37 nets after their own route; no stage routes the tree alone
   with the present router (tools notes).
-* The row's Y inputs read about 13 ps worse through the tile's timing view
-  than in flat timing, and the view's setup times depend on the clock pin's
-  slew.
+* The tile's windows for its configuration and reset inputs still come from
+  the model alone, and the row reads one reset path at -1.3 ps in the flow; the
+  port check covers the Y and local ports only.
+* Flat timing reads the Y and local inputs about 4 ps worse for hold and 11 ps
+  better for setup than the row does through the tile's timing view.
 * The window model leaves out the spread of the port registers' clocks and of
-  d over a port's bits (review row V2).
+  d over a port's bits (review row V2); the offsets measured on the built row
+  stand in for it.
 * The netlist benches, scan shift and four-state runs are zero-delay.
 * The scan chains are not reordered by clock leaf, so the hold buffers on
   scan hops between leaves stay (review finding F8).
-* CI takes about 29 minutes on a machine that runs other work (28.7 minutes
-  for 28ceed3 beside the release run).
+* CI takes about 31 minutes on a machine that runs other work (30.9 minutes
+  for 622861d beside the release run).
 
 | target | limit | measured | from |
 |---|---|---|---|
-| clock, tile | 709 ps, both modes | setup -31.4 ps at SS (273 endpoints, Y inputs), hold +6.7 ps at FF | whole sign-off run of the tile |
-| clock, row | 709 ps, both modes | setup -49.7 ps at SS (2,259 endpoints, Y inputs and one configuration hop); hold -4.8 ps at FF (165 endpoints), met at TT and SS, on Y inputs into the tiles | whole sign-off run of the row |
-| flat timing | 709 ps | setup -48.2 ps at SS (2,243 endpoints, -42.1 ps across the tile boundary), hold +20.9 ps at SS and -1.2 ps at FF (9 endpoints across the tile boundary) | `make flat-timing` |
+| clock, tile | 709 ps, both modes | setup -43.2 ps at SS (282 endpoints, Y inputs), hold +4.7 ps at FF | whole sign-off run of the tile |
+| clock, row | 709 ps, both modes | setup -39.3 ps at SS (2,241 endpoints, Y inputs into the tiles); hold +5.1 ps at FF, +23.2 ps at TT, +29.8 ps at SS | whole sign-off run of the row |
+| flat timing | 709 ps | setup -27.9 ps at SS (2,197 endpoints across the tile boundary), hold +13.8 ps at SS and -3.3 ps at FF (209 endpoints, Y and local inputs of tile 0) | `make flat-timing` |
 | hop latency | at most 8 cycles | 8 (Y input), 7 (X and local inputs), 8 on the final netlists | tile and row `test=latency`, `make bench-netlist` (runs/netlist_benches.rst) |
 | folded X link rate | at least 99% | 100% (slot 6 to 7 and wrap link slot 1 to 0), the same on the final netlists | row `test=link`, `make bench-netlist` |
 | saturation throughput | recorded | 22.3% per port at the row, 59.6% at the tile; on the final netlists 19.6% at the row and 59.9% at the tile, equal to the RTL in the same simulator and seed | `test=workload`, `make bench-netlist` |
-| cells per tile | about 41,000 | 28,699 synthesized, 39,609 routed (fill, decap and taps apart) | `make figures-tile` |
-| row cells | about 345,000 | 8 tiles and 37,185 of the row's own (fillers and taps apart), 354,057 in all | `make figures-row` |
-| SLVT share | at most 35% | 29.2% tile, 23.3% row's own cells (28.6% with the tiles) | `make own-checks` |
+| cells per tile | about 41,000 | 28,295 synthesized, 39,733 routed (fill, decap and taps apart) | `make figures-tile` |
+| row cells | about 345,000 | 8 tiles and 37,240 of the row's own (fillers and taps apart), 355,104 in all | `make figures-row` |
+| SLVT share | at most 35% | 35.83% tile (over), 24.36% row's own cells (34.63% with the tiles) | `make own-checks` |
 | outline | about 24:1 | 1,645.1 x 78.1 um, 21.1:1 (23.9:1 at 62% did not route) | `make own-checks`, runs/noc_row_outline.rst, runs/noc_row_margin.rst |
 | die area | tile 14,106 um2, row 132,480 um2 | tile 13,649 um2, row 128,482 um2 | whole sign-off runs |
 | channels | at most 12 um | 11.664 um | `make own-checks` |
-| tile utilization | 62% | 54.8% (cells and taps over the core of 71.55 um) | `make own-checks` |
-| tile clock | insertion at most 197 ps mean, skew at most 51 ps, at SS | insertion 183.9 ps mean (169.0 to 198.6 ps), skew 29.6 ps | `make own-checks` |
-| row clock | at SS: tile pins at most 517 ps, T at most 714 ps, skew at most 15 ps at the tile pins and 60 ps with the row's registers | tile pins 601.8 ps (599.9 to 603.5 ps), T 776.8 ps, skew 3.6 ps at the tile pins and 49.3 ps with the row's registers, on sign-off's extraction | `make own-checks` |
-| peak-workload power | recorded | 20.83 mW per tile, 191.1 mW for the row with its tiles, at TT with the activity of `test=workload` that sign-off annotates | whole sign-off runs |
-| static IR drop | 0.45% tile, 1.95% row at 1x; 3% summed at 1.25 times the peak | at 1x: tile 0.323% VDD and 0.385% VSS, row 1.133% VDD and 1.194% VSS; at 1.25 times (238.9 mW), worst 1.671% on VSS and 1.276% on VDD (row), 0.487% and 0.399% (tile), 1.479% summed over a tile | whole sign-off runs, `make ir-peak` |
+| tile utilization | 62% | 55.2% (cells and taps over the core of 71.55 um) | `make own-checks` |
+| tile clock | insertion at most 197 ps mean, skew at most 51 ps, at SS | insertion 185.5 ps mean (167.5 to 201.2 ps), skew 33.7 ps | `make own-checks` |
+| row clock | at SS: tile pins at most 517 ps, T at most 714 ps, skew at most 15 ps at the tile pins and 60 ps with the row's registers | tile pins 608.0 ps (606.1 to 609.0 ps), T 789.8 ps, skew 2.9 ps at the tile pins and 33.8 ps with the row's registers, on sign-off's extraction | `make own-checks` |
+| port windows | the tile reads no Y or local port more than 3 ps better than the row | at most 1.0 ps better (hold, local inputs) | `make port-windows`, `make own-checks` |
+| peak-workload power | recorded | 21.27 mW per tile, 195.9 mW for the row with its tiles, at TT with the activity of `test=workload` that sign-off annotates | whole sign-off runs |
+| static IR drop | 0.45% tile, 1.95% row at 1x; 3% summed at 1.25 times the peak | at 1x: tile 0.347% VDD and 0.357% VSS, row 1.231% VDD and 1.167% VSS; at 1.25 times, worst 1.657% on VDD and 1.614% on VSS (row), 1.470% summed over a tile | whole sign-off runs, `make ir-peak` |
 | coverage | 90% of lines and branches | tile 99.4% and 99.5%, row 99.6% and 99.6% | `signoff --only bench,coverage` |
 | mutants | 26 of 30, 14 of 20 | tile 29 and 19, row 28 and 20 | mutant runs on the RTL after review |
 | scan shift, four-state reset | pass | pass on the final netlists of both levels | `make scan-sim xcheck` |
 
-Every figure in the table is from the run of release 1.2 (commit 28ceed3),
+Every figure in the table is from the run of release 1.3 (commit 622861d),
 except the coverage percentages, the mutant counts and the RTL bench figures,
 which come from the runs named in [runs/README.rst](runs/README.rst) on the
 same RTL. The coverage and mutant checks passed in the release run too. The own
-checks pass 20 of 28 targets; the misses are utilization, outline, the row's
-tree budgets (two targets), the tree's route and flat timing (three targets),
-each under its row in the open list.
+checks pass 27 of 38 targets; the misses are the tile's SLVT share,
+utilization, outline, the row's tree budgets (two targets), the tree's route,
+the model's terms in the tile's windows (two targets) and flat timing (three
+targets), each under its row in the open list.
 What is open is listed in [signoff/pending](signoff/pending), each miss with
 its figure and cause.
 
