@@ -508,9 +508,11 @@ covers it.
        The row routed to 0 violations on the tile of G1 and G4, on the
        release 1.0 tile and on the tile of the credit windows; on the tile of
        62% its global route left 43,992 tracks of overflow on M6 (95.9%) and
-       2,000 on M4.
-     - Run records Row congestion at the west channels and Row route
-       margin.
+       2,000 on M4. On release 1.3's tile with 728 threshold swaps, which
+       changed only its timing view, the row's placement moved and its route
+       rested at 64,822 violations.
+     - Run records Row congestion at the west channels, Row route margin and
+       Release 1.3.
    * - G4
      - Hold padding in SLVT met the tile's setup in release 1.0's windows but
        broke the old IR share and the row's route.
