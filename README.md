@@ -147,5 +147,6 @@ with their targets, one PASS or FAIL line each. Other targets:
 with a manifest, in `build/handoff`, read back into `build/handoff_check`), `make bumps`, `make scan-sim`,
 `make xcheck`, `make bench-netlist` (the latency, workload and link tests on
 both final netlists, figures in `build/gate/*.figures`), `make bench-rtl`, `make flat-timing`, `make ir-peak`,
-`make figures-tile`, `make figures-row`, `make own-checks`,
+`make figures-tile`, `make figures-row`, `make port-windows` (slack at the
+Y and local ports of both levels, compared), `make own-checks`,
 `make early`, `make model`, `make pictures`. Build results go to `build/`.
