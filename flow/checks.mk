@@ -89,3 +89,17 @@ own-checks: $(TILE)/figures.tsv $(ROW)/figures.tsv $(ROW)/figures_FF.tsv $(FLAT_
 	  --row-ff $(ROW)/figures_FF.tsv --tile-sdc constraints/noc_tile.func.sdc \
 	  --parasitics $(TILE)/parasitics.tsv --parasitics $(ROW)/parasitics.tsv --parasitics $(ROW)/clock_route.tsv --parasitics $(ROW)/port_offsets.tsv \
 	  $(addprefix --set ,$(CHECK_LIMITS)) | tee $(OWN_CHECKS)
+
+# PORT CLOCK TRIAL
+# The port registers' clock branch tried on a tree stage database from before
+# the branch, such as release 1.3's (run record Port register clock branch):
+# PORT_CLOCK_DB names it, PORT_CLOCK_SETTINGS gives the branch's settings as
+# the tree stage takes them, PORT_CLOCK_INPUTS the window inputs.
+PORT_CLOCK_TRIAL := build/port_clock_trial
+PORT_CLOCK_INPUTS ?= yp_in_* ym_in_* lcl_in_*
+.PHONY: port-clock-trial
+port-clock-trial:
+	@test -n "$(PORT_CLOCK_DB)" -a -n "$(PORT_CLOCK_SETTINGS)" || { echo "port-clock-trial: give PORT_CLOCK_DB and PORT_CLOCK_SETTINGS"; exit 2; }
+	mkdir -p $(PORT_CLOCK_TRIAL)
+	PORT_CLOCK_DB='$(PORT_CLOCK_DB)' PORT_CLOCK_INPUTS='$(PORT_CLOCK_INPUTS)' PORT_CLOCK_SETTINGS='$(PORT_CLOCK_SETTINGS)' \
+	  PORT_CLOCK_OUT=$(PORT_CLOCK_TRIAL)/trial.txt $(call layout,$(PORT_CLOCK_TRIAL),scripts/port_clock_trial.tcl,$(PORT_CLOCK_TRIAL)/trial.log)
