@@ -91,15 +91,22 @@ own-checks: $(TILE)/figures.tsv $(ROW)/figures.tsv $(ROW)/figures_FF.tsv $(FLAT_
 	  $(addprefix --set ,$(CHECK_LIMITS)) | tee $(OWN_CHECKS)
 
 # PORT CLOCK TRIAL
-# The port registers' clock branch tried on a tree stage database from before
-# the branch, such as release 1.3's (run record Port register clock branch):
-# PORT_CLOCK_DB names it, PORT_CLOCK_SETTINGS gives the branch's settings as
-# the tree stage takes them, PORT_CLOCK_INPUTS the window inputs.
+# The port registers' clock branch (flow/port_clock.tcl) built on the tile's
+# tree stage database on placement estimates, with its report in
+# build/port_clock_trial/trial.txt (run record Port register clock branch).
+# The settings are those that the tree stage of commit d70bd45 built in the
+# flow; PORT_CLOCK_SETTINGS, PORT_CLOCK_INPUTS and PORT_CLOCK_DB take others.
 PORT_CLOCK_TRIAL := build/port_clock_trial
-PORT_CLOCK_INPUTS ?= yp_in_* ym_in_* lcl_in_*
+PORT_CLOCK_DB ?= $(TILE)/cts.odb
+PORT_CLOCK_INPUTS ?= yp_in_* ym_in_*
+PORT_CLOCK_SETTINGS ?= max_logic 1 site_gap 25.0 big_site 20 leaf_size 35 leaf_gap 15.0 max_chain 4 \
+  root_cell BUFx4_ASAP7_75t_R from_root 1 first_cell BUFx4_ASAP7_75t_R chain_cell BUFx12f_ASAP7_75t_L \
+  driver_cell BUFx8_ASAP7_75t_R node_cell BUFx8_ASAP7_75t_R leaf_cell BUFx12f_ASAP7_75t_R \
+  node_fanout 8 hold_ratio 2.0 window 28.0 \
+  north {from_root 0 leaf_size 12 leaf_cell BUFx8_ASAP7_75t_R node_cell BUFx8_ASAP7_75t_L driver_cell BUFx16f_ASAP7_75t_L} \
+  small {leaf_size 12 leaf_cell BUFx4_ASAP7_75t_R}
 .PHONY: port-clock-trial
-port-clock-trial:
-	@test -n "$(PORT_CLOCK_DB)" -a -n "$(PORT_CLOCK_SETTINGS)" || { echo "port-clock-trial: give PORT_CLOCK_DB and PORT_CLOCK_SETTINGS"; exit 2; }
+port-clock-trial: $(PORT_CLOCK_DB) scripts/port_clock_trial.tcl flow/port_clock.tcl
 	mkdir -p $(PORT_CLOCK_TRIAL)
 	PORT_CLOCK_DB='$(PORT_CLOCK_DB)' PORT_CLOCK_INPUTS='$(PORT_CLOCK_INPUTS)' PORT_CLOCK_SETTINGS='$(PORT_CLOCK_SETTINGS)' \
 	  PORT_CLOCK_OUT=$(PORT_CLOCK_TRIAL)/trial.txt $(call layout,$(PORT_CLOCK_TRIAL),scripts/port_clock_trial.tcl,$(PORT_CLOCK_TRIAL)/trial.log)

@@ -23,10 +23,13 @@
 # keeps their inputs off the clock port's net: with three chain inputs on it,
 # the whole tree came 7.6 ps later at SS. Only the north site starts on the
 # port's net, behind a small buffer, because it stands 140 um from the pin and
-# the root buffer's delay would leave it no length within the window. The
-# padding then moves in part to the paths from the port registers into the
-# tile, which have most of the cycle to spare (run record Port register clock
-# branch).
+# the root buffer's delay would leave it no length within the window.
+#
+# The flow does not build the branch. The tree stage of commit d70bd45 did:
+# the tile's setup at sign-off went from -43.2 to -10.7 ps, and the row read
+# new hold misses at FF on the Y inputs and a minimum period over 709 ps at
+# the tile clock pins (run record Port register clock branch). make
+# port-clock-trial builds it on the flow's tree stage database and reports.
 
 # The flops whose D input a window port reaches through buffers and at most
 # max_logic other cells (a port register's reset gate, or the first logic of

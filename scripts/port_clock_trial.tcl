@@ -1,7 +1,7 @@
 # Trial of the port registers' clock branch (flow/port_clock.tcl) on a tile
-# whose tree stage built no branch: release 1.3's build/noc_tile/cts.odb, or
-# any tree stage database from before the branch (run record Port register
-# clock branch). It builds the branch with the settings in
+# whose tree stage built no branch, such as the flow's build/noc_tile/cts.odb
+# (run record Port register clock branch). It builds the branch with the
+# settings in
 # PORT_CLOCK_SETTINGS on placement estimates, as the tree stage does before its
 # repair, and writes each site's chain lengths with their arrivals and worth,
 # then every window port register's arrival, to PORT_CLOCK_OUT. Nothing is
