@@ -1088,6 +1088,21 @@ hold slack at FF and SS stays above 6 ps, because the padding goes in at the
 tree stage on placement estimates and held up to 19 ps more than needed once
 routed.
 
+The port register's own clock enters the window the same way: a register
+clocked d_SS later at SS and d_FF later at FF gains about d_SS - 2 d_FF of
+setup once its padding is trimmed. Buffers fall by about two from SS to FF and
+change this little; wire falls little and costs about its delay. The tile's
+tree reaches the Y port registers at 174.3 ps at SS and 116.4 ps at FF, so
+SS - 2 FF is -58.5 ps, and a branch of RVT buffers on short wires from the
+clock pin takes it to about -16 ps on placement estimates within 28 ps of the
+mean arrival. Built into the tree stage, it took the tile's setup at sign-off
+from -43.2 to -10.7 ps, but the row balances its registers on the tile's
+latest register, which the branch moved, and the tile's hold windows were
+measured without it, so the row and flat timing read hold misses at FF. It is
+not in the flow until the row's target rests on the tile's mean insertion and
+the windows are measured again on a row built with it (run record Port
+register clock branch).
+
 Other paths
 ~~~~~~~~~~~
 

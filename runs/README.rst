@@ -372,3 +372,19 @@ Runs
      - 0
      - 64,822 (row, the router's "this layout does not close")
      - tile SLVT 34.00%
+   * - noc_tile with a clock branch for its Y port registers, noc_row on it, commit d70bd45 (:doc:`port_clock_branch`)
+     - both levels to GDS, both whole sign-off runs, port windows, flat timing
+     - tile -10.7, row -17.1 (sign-off); flat -16.9
+     - tile -0.12 ns, row -0.27 ns (sign-off)
+     - tile +3.2 at FF; row -7.5 at FF, -0.9 at TT (sign-off); flat -13.6 at SS, -17.8 at FF
+     - 0
+     - 0
+     - row minimum period -18.0 ps at the tile clock pins; not in the flow: the tree stage is release 1.3's again
+   * - noc_tile with the local port's control registers on the branch as well (:doc:`port_clock_branch`)
+     - tile to GDS and its whole sign-off run; row to its global route
+     - tile -2.7 (sign-off)
+     - tile -0.01 ns (sign-off)
+     - tile +4.3 at FF (sign-off); row -50.6 at FF at its global route
+     - not read; the row stopped at its global route gate
+     - n/a
+     - tile port skew 33.2 ps (bound 35.45 ps); the row's target 17.6 ps later

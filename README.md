@@ -22,9 +22,16 @@ The design is not signed off. **Release 1.3 is commit 622861d**: one
 `make signoff` on a clean checkout of it rebuilt both levels from the RTL and
 ran every sign-off step (run record [Release 1.3](runs/release_1_3.rst)); the
 figures below are from that run, and the layouts came out byte-identical to
-the working build's. Later commits change only documents, pictures, the
-texts of the pending rows and the row that the own checks name for the SLVT
-share, and a step that was tried and taken out again. Releases 1.2
+the working build's, and the same run on a new machine (a8d1dde, the same
+flow) gave every figure again. Later commits change only documents, pictures,
+the texts of the pending rows and the row that the own checks name for the
+SLVT share, two steps that were tried and taken out again, and the trial
+target of the second. That step gave the Y port registers a clock branch of
+their own (commit d70bd45): the tile's setup at sign-off went from -43.2 to
+-10.7 ps, but the row then missed hold by 7.5 ps at FF on the Y inputs and
+its minimum period at the tile pins, and flat timing missed hold by 17.8 ps,
+so the flow builds the tree of release 1.3 again (run record
+[Port register clock branch](runs/port_clock_branch.rst)). Releases 1.2
 (28ceed3), 1.1 (af7e2af) and 1.0 (e4a54dd) stay buildable from their commits.
 Since release 1.2 the tile's Y and local windows are the row's reading as
 built, checked port by port, the row's clock taps are SLVT, and both ECO
@@ -69,7 +76,13 @@ Known weaknesses, beyond the open list:
   with the present router (tools notes).
 * The tile's windows for its configuration and reset inputs still come from
   the model alone, and the row reads one reset path at -1.3 ps in the flow; the
-  port check covers the Y and local ports only.
+  port check covers the Y and local ports only. The tile budgets 80 ps for
+  these inputs where the row delivers them about 113 ps after its last
+  cfg_pipe stage's clock; on the tile with the clock branch the row missed
+  there by 17.1 ps at sign-off.
+* The row balances its registers on the latest register of the tile's view
+  (its `max_clock_tree_path`), not on the mean insertion that the plan's
+  model takes; a tile whose latest register moves moves the row's balance.
 * Flat timing reads the Y and local inputs about 4 ps worse for hold and 11 ps
   better for setup than the row does through the tile's timing view.
 * The window model leaves out the spread of the port registers' clocks and of
@@ -148,5 +161,7 @@ with a manifest, in `build/handoff`, read back into `build/handoff_check`), `mak
 `make xcheck`, `make bench-netlist` (the latency, workload and link tests on
 both final netlists, figures in `build/gate/*.figures`), `make bench-rtl`, `make flat-timing`, `make ir-peak`,
 `make figures-tile`, `make figures-row`, `make port-windows` (slack at the
-Y and local ports of both levels, compared), `make own-checks`,
+Y and local ports of both levels, compared), `make port-clock-trial` (the Y
+port registers' clock branch built on the tile's tree stage database, on
+placement estimates), `make own-checks`,
 `make early`, `make model`, `make pictures`. Build results go to `build/`.
