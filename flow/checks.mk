@@ -94,19 +94,22 @@ own-checks: $(TILE)/figures.tsv $(ROW)/figures.tsv $(ROW)/figures_FF.tsv $(FLAT_
 # The port registers' clock branch (flow/port_clock.tcl) built on the tile's
 # tree stage database on placement estimates, with its report in
 # build/port_clock_trial/trial.txt (run record Port register clock branch).
-# The settings are those that the tree stage of commit d70bd45 built in the
-# flow; PORT_CLOCK_SETTINGS, PORT_CLOCK_INPUTS and PORT_CLOCK_DB take others.
+# The database is the tree stage's before it builds the branch, and the
+# settings are the tree stage's (flow/tile_cts.tcl); PORT_CLOCK_SETTINGS,
+# PORT_CLOCK_INPUTS and PORT_CLOCK_DB take others,
+# and PORT_CLOCK_DRIVERS names cells to drive the clock port with in turn.
 PORT_CLOCK_TRIAL := build/port_clock_trial
-PORT_CLOCK_DB ?= $(TILE)/cts.odb
+PORT_CLOCK_DB ?= $(TILE)/cts_tree.odb
 PORT_CLOCK_INPUTS ?= yp_in_* ym_in_*
 PORT_CLOCK_SETTINGS ?= max_logic 1 site_gap 25.0 big_site 20 leaf_size 35 leaf_gap 15.0 max_chain 4 \
-  root_cell BUFx4_ASAP7_75t_R from_root 1 first_cell BUFx4_ASAP7_75t_R chain_cell BUFx12f_ASAP7_75t_L \
+  root_cell BUFx24_ASAP7_75t_SL from_root 1 first_cell BUFx24_ASAP7_75t_SL chain_cell BUFx12f_ASAP7_75t_L \
   driver_cell BUFx8_ASAP7_75t_R node_cell BUFx8_ASAP7_75t_R leaf_cell BUFx12f_ASAP7_75t_R \
   node_fanout 8 hold_ratio 2.0 window 28.0 \
   north {from_root 0 leaf_size 12 leaf_cell BUFx8_ASAP7_75t_R node_cell BUFx8_ASAP7_75t_L driver_cell BUFx16f_ASAP7_75t_L} \
   small {leaf_size 12 leaf_cell BUFx4_ASAP7_75t_R}
 .PHONY: port-clock-trial
-port-clock-trial: $(PORT_CLOCK_DB) scripts/port_clock_trial.tcl flow/port_clock.tcl
+port-clock-trial: $(TILE)/cts.odb scripts/port_clock_trial.tcl flow/port_clock.tcl
 	mkdir -p $(PORT_CLOCK_TRIAL)
 	PORT_CLOCK_DB='$(PORT_CLOCK_DB)' PORT_CLOCK_INPUTS='$(PORT_CLOCK_INPUTS)' PORT_CLOCK_SETTINGS='$(PORT_CLOCK_SETTINGS)' \
+	  PORT_CLOCK_DRIVERS='$(PORT_CLOCK_DRIVERS)' \
 	  PORT_CLOCK_OUT=$(PORT_CLOCK_TRIAL)/trial.txt $(call layout,$(PORT_CLOCK_TRIAL),scripts/port_clock_trial.tcl,$(PORT_CLOCK_TRIAL)/trial.log)

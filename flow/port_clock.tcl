@@ -20,16 +20,16 @@
 # registers within window of the mean arrival of all registers at SS and at FF,
 # since sign-off's clock check holds port registers within 5% of the period or
 # 30 ps of the mean. The chains start on a root buffer at the clock pin, which
-# keeps their inputs off the clock port's net: with three chain inputs on it,
-# the whole tree came 7.6 ps later at SS. Only the north site starts on the
-# port's net, behind a small buffer, because it stands 140 um from the pin and
-# the root buffer's delay would leave it no length within the window.
+# keeps their inputs off the clock port's net: with every chain input on it,
+# the whole tree came 5.1 ps later at SS. Only the north site starts on the
+# port's net, behind a buffer of its own, because it stands 140 um from the pin
+# and the root buffer's delay would leave it no length within the window.
 #
-# The flow does not build the branch. The tree stage of commit d70bd45 did:
-# the tile's setup at sign-off went from -43.2 to -10.7 ps, and the row read
-# new hold misses at FF on the Y inputs and a minimum period over 709 ps at
-# the tile clock pins (run record Port register clock branch). make
-# port-clock-trial builds it on the flow's tree stage database and reports.
+# The cells that take the edge at the tile pin must follow a slow edge as the
+# tree's root does: with RVT there, the tile's view grew 76 ps in its latest
+# clock path from a sharp to a 316 ps edge, against 31 ps for the tree, and the
+# row read the Y inputs' hold 11 ps worse than the tile (run record Port
+# register clock branch).
 
 # The flops whose D input a window port reaches through buffers and at most
 # max_logic other cells (a port register's reset gate, or the first logic of

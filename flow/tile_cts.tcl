@@ -42,6 +42,58 @@ set ::clock_tree_built 1
 read_sdc constraints/noc_tile.func.sdc
 set_propagated_clock [all_clocks]
 
+# CLOCK BRANCH OF THE WINDOW PORT REGISTERS
+# The ungated registers behind the Y inputs leave the tree for a branch of RVT
+# buffers on short wires, which clocks them later at SS and earlier at FF than
+# the tree did, within sign-off's bound on port registers
+# (flow/port_clock.tcl). The cells that take the clock edge at the tile pin,
+# the branch's root and the head of the north chain, are BUFx24 of SLVT like
+# the tree's root, because the row's edge there is slow and RVT entries made
+# the branch follow it twice as much as the tree. Leaves of 35 registers (12 in
+# the north site, 140 um from the clock pin, and in the small sites) and chains
+# of up to 4 buffers were chosen from trials on the placed tile (run record
+# Port register clock branch).
+write_db $build/cts_tree.odb     ;# the tree alone, for make port-clock-trial
+source flow/port_clock.tcl
+set window_inputs {yp_in_* ym_in_*}
+set port_clock_settings {max_logic 1 site_gap 25.0 big_site 20 leaf_size 35 leaf_gap 15.0 max_chain 4
+  root_cell BUFx24_ASAP7_75t_SL from_root 1 first_cell BUFx24_ASAP7_75t_SL chain_cell BUFx12f_ASAP7_75t_L
+  driver_cell BUFx8_ASAP7_75t_R node_cell BUFx8_ASAP7_75t_R leaf_cell BUFx12f_ASAP7_75t_R
+  node_fanout 8 hold_ratio 2.0 window 28.0
+  north {from_root 0 leaf_size 12 leaf_cell BUFx8_ASAP7_75t_R node_cell BUFx8_ASAP7_75t_L driver_cell BUFx16f_ASAP7_75t_L}
+  small {leaf_size 12 leaf_cell BUFx4_ASAP7_75t_R}}
+estimate_parasitics -placement
+set port_registers [window_port_registers $window_inputs [dict get $port_clock_settings max_logic]]
+set port_before [port_clock_arrivals $port_registers]
+set port_report [list [format "window port registers %d: %.1f ps at SS, %.1f ps at FF on the built tree; all registers %.1f and %.1f ps" \
+  [llength $port_registers] [dict get $port_before SS] [dict get $port_before FF] \
+  [mean_clock_arrival noc_clk SS] [mean_clock_arrival noc_clk FF]]]
+set tree_cells [lmap inst [hold_clock_cells] { $inst getName }]
+lappend port_report {*}[port_clock_branch $window_inputs $port_clock_settings]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match port_clk_* [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+foreach name $tree_cells {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+estimate_parasitics -placement
+set port_after [port_clock_arrivals $port_registers]
+lappend port_report [format "after the branch: %.1f ps at SS, %.1f ps at FF; all registers %.1f and %.1f ps" \
+  [dict get $port_after SS] [dict get $port_after FF] \
+  [mean_clock_arrival noc_clk SS] [mean_clock_arrival noc_clk FF]]
+set channel [open $build/cts_port_clock.txt w]
+puts $channel [join $port_report \n]
+close $channel
+puts [join $port_report \n]
+read_sdc constraints/noc_tile.func.sdc
+set_propagated_clock [all_clocks]
+
 # REPAIR
 set hold_margin 5              ;# flat timing at the row reads tile hold 4 to 6 ps worse
 estimate_parasitics -placement

@@ -6,7 +6,7 @@
 # placement are.
 .PHONY: route-tile eco-tile gds-tile handoff-tile figures-tile picture-tile
 
-$(eval $(call tile_stage,cts,placed.odb,cts.odb))
+$(eval $(call tile_stage,cts,placed.odb,cts.odb,flow/port_clock.tcl))
 $(eval $(call tile_stage,groute,cts.odb,grouted.odb))
 $(eval $(call tile_stage,droute,grouted.odb,routed.odb))
 $(eval $(call tile_stage,eco,routed.odb,final.odb,$(wildcard signoff/pending)))
