@@ -1093,14 +1093,15 @@ clocked d_SS later at SS and d_FF later at FF gains about d_SS - 2 d_FF of
 setup once its padding is trimmed. Buffers fall by about two from SS to FF and
 change this little; wire falls little and costs about its delay. The tile's
 tree reaches the Y port registers at 174.3 ps at SS and 116.4 ps at FF, so
-SS - 2 FF is -58.5 ps, and a branch of RVT buffers on short wires from the
-clock pin takes it to about -16 ps on placement estimates within 28 ps of the
-mean arrival. Built into the tree stage, it took the tile's setup at sign-off
-from -43.2 to -10.7 ps, but the row balances its registers on the tile's
-latest register, which the branch moved, and the tile's hold windows were
-measured without it, so the row and flat timing read hold misses at FF. It is
-not in the flow until the row's target rests on the tile's mean insertion and
-the windows are measured again on a row built with it (run record Port
+SS - 2 FF is -58.5 ps. The tree stage therefore gives the ungated registers
+behind the Y inputs a branch of RVT buffers on short wires from the clock pin,
+within 28 ps of the mean arrival at SS and FF (sign-off holds registers on
+port paths within 35.45 ps). The cells that take the clock edge at the tile
+pin are BUFx24 of SLVT like the tree's root, because the row's edge there is
+slow and RVT cells followed it twice as much as the tree, which left the row
+with hold misses. Against the mean of all registers the branch gives about 26
+ps of window on placement estimates; the working build's tile went from -43.2
+to -19.0 ps and its row from -39.3 to -13.6 ps at sign-off (run record Port
 register clock branch).
 
 Other paths

@@ -372,7 +372,7 @@ Runs
      - 0
      - 64,822 (row, the router's "this layout does not close")
      - tile SLVT 34.00%
-   * - noc_tile with a clock branch for its Y port registers, noc_row on it, commit d70bd45 (:doc:`port_clock_branch`)
+   * - noc_tile with a clock branch for its Y port registers, RVT cells at the clock pin, noc_row on it, commit d70bd45 (:doc:`port_clock_branch`)
      - both levels to GDS, both whole sign-off runs, port windows, flat timing
      - tile -10.7, row -17.1 (sign-off); flat -16.9
      - tile -0.12 ns, row -0.27 ns (sign-off)
@@ -388,3 +388,11 @@ Runs
      - not read; the row stopped at its global route gate
      - n/a
      - tile port skew 33.2 ps (bound 35.45 ps); the row's target 17.6 ps later
+   * - noc_tile with the clock branch, BUFx24 of SLVT at the clock pin, noc_row on it, working build of 971fe67 (:doc:`port_clock_branch`)
+     - both levels to GDS, both whole sign-off runs, port windows, flat timing, own checks; figures recorded
+     - tile -19.0, row -13.6 (sign-off); flat -3.7
+     - tile -2.06 ns, row -4.57 ns (sign-off)
+     - tile +4.2 at FF; row +4.3 at FF, met at every corner (sign-off); flat -4.3 at FF
+     - 0
+     - 0
+     - own checks 29 of 38; tile SLVT 32.00%, tile mean insertion 200.3 ps (over 197 ps); not a release

@@ -20,23 +20,41 @@ The routed tile (187.9 x 72.6 um), signals on M2 to M5.
 
 The design is not signed off. **Release 1.3 is commit 622861d**: one
 `make signoff` on a clean checkout of it rebuilt both levels from the RTL and
-ran every sign-off step (run record [Release 1.3](runs/release_1_3.rst)); the
-figures below are from that run, and the layouts came out byte-identical to
-the working build's, and the same run on a new machine (a8d1dde, the same
-flow) gave every figure again. Later commits change only documents, pictures,
-the texts of the pending rows and the row that the own checks name for the
-SLVT share, two steps that were tried and taken out again, and the trial
-target of the second. That step gave the Y port registers a clock branch of
-their own (commit d70bd45): the tile's setup at sign-off went from -43.2 to
--10.7 ps, but the row then missed hold by 7.5 ps at FF on the Y inputs and
-its minimum period at the tile pins, and flat timing missed hold by 17.8 ps,
-so the flow builds the tree of release 1.3 again (run record
-[Port register clock branch](runs/port_clock_branch.rst)). Releases 1.2
-(28ceed3), 1.1 (af7e2af) and 1.0 (e4a54dd) stay buildable from their commits.
-Since release 1.2 the tile's Y and local windows are the row's reading as
-built, checked port by port, the row's clock taps are SLVT, and both ECO
-stages read their port budgets as sign-off does (run record Port windows as
-the row reads them).
+ran every sign-off step (run record [Release 1.3](runs/release_1_3.rst)), and
+the same run on a new machine (a8d1dde, the same flow) gave every figure
+again. The target table at the end of this section is from that run.
+
+**The flow since 971fe67 is not a release yet.** Its tree stage gives the Y
+port registers a clock branch of their own, which clocks them later at SS and
+earlier at FF than the tree (run record
+[Port register clock branch](runs/port_clock_branch.rst)). On its working
+build the tile reads setup -19.0 ps and the row -13.6 ps at SS at sign-off,
+hold met at every corner at both levels, flat timing -3.7 ps of setup and
+-4.3 ps of hold at FF, and the own checks pass 29 of 38, the tile's SLVT
+share (32.00%) and the tile's window terms among them; the tile's mean
+insertion, 200.3 ps against 197 ps, is a new miss. A first build of the
+branch with RVT cells at the tile's clock pin was taken out again (ea13c94)
+after the row read hold misses; releases 1.2 (28ceed3), 1.1 (af7e2af) and 1.0
+(e4a54dd) stay buildable from their commits.
+
+| figure | release 1.3 (622861d) | working build of 971fe67 |
+|---|---|---|
+| tile setup at SS, sign-off | -43.2 ps, 282 endpoints, TNS -9.29 ns | -19.0 ps, 257 endpoints, TNS -2.06 ns |
+| tile hold at FF / TT, sign-off | +4.7 / +10.4 ps | +4.2 / +9.6 ps |
+| row setup at SS, sign-off | -39.3 ps, 2,241 endpoints, TNS -60.9 ns | -13.6 ps, 1,295 endpoints, TNS -4.57 ns |
+| row hold at FF / TT / SS, sign-off | +5.1 / +23.2 / +29.8 ps | +4.3 / +15.1 / +29.1 ps |
+| flat setup at SS; hold at FF | -27.9 ps; -3.3 ps (209 endpoints) | -3.7 ps (14 endpoints); -4.3 ps (371 endpoints) |
+| power, tile and row with tiles | 21.27 mW, 195.9 mW | 21.74 mW, 199.3 mW |
+| static drop at 1x, tile and row | 0.357%, 1.231% | 0.417%, 1.361% |
+| SLVT share, tile | 35.83% | 32.00% |
+| tile mean insertion at SS | 185.5 ps | 200.3 ps |
+| row tile pins, T at SS | 608.0 ps, 789.8 ps | 595.2 ps, 780.0 ps |
+| own checks | 27 of 38 | 29 of 38 |
+
+The rest of this section is release 1.3's. Since release 1.2 the tile's Y and
+local windows are the row's reading as built, checked port by port, the row's
+clock taps are SLVT, and both ECO stages read their port budgets as sign-off
+does (run record Port windows as the row reads them).
 
 * The tile ends SIGNOFF OPEN: 27 checks pass, DRC, LVS, IR drop, clocks,
   hold, mutants and every function check among them. It misses setup by
@@ -70,6 +88,12 @@ the row reads them).
 
 Known weaknesses, beyond the open list:
 
+* The figures of 971fe67 come from its working build: no clean checkout of it
+  was built, and CI builds its layouts without judging them.
+* The row's global route gate lets setup through row cells down to a fifth of
+  the period, and its detailed route lets hold down to -20 ps through to the
+  ECO's hold repair (run record Port register clock branch).
+
 * Every change of the tile or of the row's ECO can move the row's tree: band
   repeaters under it moved the tile pins by 37 ps, and the ECO still moves 12
   of the tree's 37 nets after their own route; no stage routes the tree alone
@@ -78,8 +102,8 @@ Known weaknesses, beyond the open list:
   the model alone, and the row reads one reset path at -1.3 ps in the flow; the
   port check covers the Y and local ports only. The tile budgets 80 ps for
   these inputs where the row delivers them about 113 ps after its last
-  cfg_pipe stage's clock; on the tile with the clock branch the row missed
-  there by 17.1 ps at sign-off.
+  cfg_pipe stage's clock; on the first build of the clock branch the row
+  missed there by 17.1 ps at sign-off.
 * The row balances its registers on the latest register of the tile's view
   (its `max_clock_tree_path`), not on the mean insertion that the plan's
   model takes; a tile whose latest register moves moves the row's balance.
