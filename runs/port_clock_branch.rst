@@ -288,7 +288,9 @@ Not done in this run
 --------------------
 
 - No release was made: the figures of 971fe67 come from its working build,
-  not from a clean checkout.
+  not from ``make signoff`` on a clean checkout. ``make test`` on a clean
+  clone of 297e178 passed 7 of 7 in 31 minutes, and the final DEFs of both
+  levels that it built are byte-identical to the working build's.
 - The trials are on placement estimates; the figures of the builds are the
   flow's and sign-off's on their final layouts.
 - The row of the second build with RVT entries (with the local registers) was

@@ -88,8 +88,10 @@ does (run record Port windows as the row reads them).
 
 Known weaknesses, beyond the open list:
 
-* The figures of 971fe67 come from its working build: no clean checkout of it
-  was built, and CI builds its layouts without judging them.
+* The figures of 971fe67 come from its working build: no `make signoff` ran
+  on a clean checkout of it. CI's `make test` on a clean clone of 297e178
+  passed 7 of 7 in 31 minutes, and its final DEFs of both levels are
+  byte-identical to those of the working build.
 * The row's global route gate lets setup through row cells down to a fifth of
   the period, and its detailed route lets hold down to -20 ps through to the
   ECO's hold repair (run record Port register clock branch).
