@@ -319,35 +319,15 @@ module local_unit #(
     end
   end
 
-  // INJECTION REGISTER
-  reg          inject_valid;
-  reg  [135:0] inject_flit;
-  wire         inject_gated_clk;
-
+  // INJECTION
+  // The flit that wins the send goes straight to input unit 4, whose VC
+  // buffer writes it at the end of this cycle as an X input's buffer writes
+  // a flit at the end of its arrival cycle.
   wire [135:0] data_flit = {queue_flit[132:130], 1'b0, queue_flit[129:128], send_vc, queue_flit[127:0]};
   wire [135:0] notification_flit = {3'd0, notification_head[6], 2'b11, send_vc, 116'd0, own_y, own_x, notification_head[5:0]};
 
-  clock_gate u_inject_gate (
-    .clk         (clk),
-    .enable      (send),
-    .test_enable (test_enable),
-    .gated_clk   (inject_gated_clk)
-  );
-
-  always @(posedge inject_gated_clk) begin
-    inject_flit <= notification_send ? notification_flit : data_flit;
-  end
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      inject_valid <= 1'b0;
-    end else begin
-      inject_valid <= send;
-    end
-  end
-
-  assign inj_flit = inject_flit;
-  assign inj_valid = inject_valid;
+  assign inj_flit = notification_send ? notification_flit : data_flit;
+  assign inj_valid = send;
 
   // EJECTION QUEUE
   // Output unit 4 has data credits for VC 0 only.

@@ -959,6 +959,8 @@ module row_tb;
     real    steps;
     int     step_count;
     real    y_hop = 0;
+    real    local_hop = 0;
+    real    hop;
     bit [2:0] row;
 
     // Threshold 6 and window 1 mark no flit that is alone on its links
@@ -986,6 +988,13 @@ module row_tb;
     for (int hops = 0; hops <= 4; hops++)
       latency[hops + 1] = y_latency[hops];
     check_steps("X+ then Y+", latency, 5, 6, steps, step_count);
+
+    // From the local input, counted from the lcl_in transfer: a head for the slot's own column leaves on its Y
+    // output register 6 cycles after the transfer, and the next row writes it after its own port register
+    local_hop = y_latency[0] + 2.0;
+    if (y_latency[0] != 6)
+      noc_fail($sformatf("local hop at slot %0d: head took %0d cycles from the lcl_in transfer to yp_out, expected 6",
+                         env.slot_of_node[0], y_latency[0]));
 
     // Through the row in Y: from ym_in to yp_out and back
     for (int slot = 0; slot < 8; slot += 3)
@@ -1037,7 +1046,11 @@ module row_tb;
 
     $display("X hop: %0.2f cycles between arrivals at consecutive routers", steps / step_count);
     $display("Y hop: %0.2f cycles from a Y input to the next row's FIFO write", y_hop);
-    $display("FIGURE hop_latency_cycles %0.2f", y_hop > steps / step_count + 1.0 ? y_hop : steps / step_count + 1.0);
+    $display("local hop: %0.2f cycles from the lcl_in transfer to the next row's FIFO write", local_hop);
+    hop = y_hop > steps / step_count + 1.0 ? y_hop : steps / step_count + 1.0;
+    if (local_hop > hop)
+      hop = local_hop;
+    $display("FIGURE hop_latency_cycles %0.2f", hop);
     if (steps / step_count + 1.0 != 7.0)
       noc_fail($sformatf("hop latency %0.2f cycles, the interface gives 7", steps / step_count + 1.0));
   endtask

@@ -1593,6 +1593,8 @@ module tile_tb;
       int        exit_port;
       bit        seen [LINKS][LOCAL + 1];
       bit [11:0] pair;
+      // destinations {y, x} from the tile at (2, 3): east, west, Y+ and Y-
+      bit [5:0]  local_dest [4] = '{{3'd3, 3'd5}, {3'd3, 3'd0}, {3'd5, 3'd2}, {3'd1, 3'd2}};
 
       start(3'd2, 3'd3);
       for (int in_port = 0; in_port < LINKS; in_port++)
@@ -1628,14 +1630,28 @@ module tile_tb;
       if (checked < 9)
         fail($sformatf("latency: only %0d input and output pairs reached", checked));
 
-      // the local input has no stated latency, so it is only reported
-      last_local_head_exit = -1;
+      // From the local input, counted from the lcl_in transfer in cycle 1: an X output in cycle 6 and the Y output
+      // register in cycle 7, so that the hop to the next router's FIFO write is 8 cycles as from a Y input
       local_percent = 100;
-      offer_packet({3'd3, 3'd5}, 1);
-      wait_cycles(30);
-      $display("latency local -> %s: head %0d cycles from the transfer", port_name(DIR_EAST),
-               last_local_head_exit - last_local_head_accept);
-      drain("latency");
+      foreach (local_dest[index]) begin
+        last_local_head_exit = -1;
+        last_local_head_accept = -1;
+        offer_packet(local_dest[index], 1);
+        wait_cycles(30);
+        exit_port = int'(route_port(route_x, route_y, local_dest[index][2:0], local_dest[index][5:3]));
+        head_cycles = int'(last_local_head_exit - last_local_head_accept);
+        want = is_x(exit_port) ? 5 : 6;
+        $display("latency local -> %s: head %0d cycles from the transfer", port_name(exit_port), head_cycles);
+        if (last_local_head_accept < 0 || last_local_head_exit < 0)
+          fail($sformatf("local head for %s was not taken or did not leave", port_name(exit_port)));
+        else if (head_cycles != want)
+          fail($sformatf("head flit taken from lcl_in in cycle 1 left on %s in cycle %0d, expected cycle %0d",
+                         port_name(exit_port), head_cycles + 1, want + 1));
+        if (last_local_head_exit >= 0 && last_local_head_accept >= 0 &&
+            head_cycles + (is_x(exit_port) ? 3 : 2) > latency_worst_hop)
+          latency_worst_hop = head_cycles + (is_x(exit_port) ? 3 : 2);
+        drain("latency");
+      end
 
       $display("FIGURE hop_latency_cycles %0d", latency_worst_hop);
     endtask
