@@ -58,25 +58,21 @@ report_checks -path_delay min -corner SS -group_path_count 5 -digits 1 > $build/
 report_checks -path_delay min -corner FF -group_path_count 5 -digits 1 > $build/droute_hold_FF.txt
 set summary [concat [row_figures func] [row_cells]]
 lappend summary "router DRC violations $drc_count" "antenna violations $antenna_count"
+
+# SLACK GATE
+# A CI run that ends here must not pass on negative slack that signoff/pending
+# does not list for the row. The gate reads the functional constraints, as the
+# other stages' gates do, before the shift figures load the shift constraints
+# (whose 10 ns period and scan_en of 1 would judge the functional paths).
+# The shift figures go into the summary only; this stage does not gate shift
+# mode, which sign-off judges on the final layout.
+set worst [worst_slack -max -corner SS]
+set hold_worst [expr {min([worst_slack -min -corner SS], [worst_slack -min -corner FF])}]
 write_summary $build/droute_summary.txt [concat $summary [shift_figures]]
 write_verilog $build/routed.v
 
-# SLACK WAIVER
-# The ECO stage repairs what is left, but a CI run that ends here must not
-# pass on negative slack that signoff/pending does not list for the row. Hold
-# within the ECO's hold margin of 20 ps is let through: the ECO pads the row's
-# registers to it, and on the tile with the clock branch of its port
-# registers two scan inputs into west end registers read -2.7 and -9.2 ps here
-# (run record Port register clock branch).
 set unlisted {}
-set worst [worst_slack -max -corner SS]
-set hold_worst [expr {min([worst_slack -min -corner SS], [worst_slack -min -corner FF])}]
-set eco_hold_margin 20
 foreach {check slack} [list setup $worst hold $hold_worst] {
-  if {$check eq "hold" && $slack < 0 && $slack >= -$eco_hold_margin} {
-    puts [format "row_droute: hold slack %.1f ps is left to the ECO's hold repair" $slack]
-    continue
-  }
   if {$slack < 0} {
     if {[pending_for $check]} {
       puts [format "row_droute: %s slack %.1f ps is listed in signoff/pending" $check $slack]
