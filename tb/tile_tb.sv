@@ -2928,6 +2928,48 @@ module tile_tb;
       $display("order: %0d switch arbitrations between west and east checked", checked);
     endtask
 
+    // A compute tile head that waits in VC allocation while both data VCs of its output are held by packets
+    // from the west input. When the first of them frees its VC (its tail wins switch allocation), the head
+    // takes that VC at once, so it leaves 2 cycles after that tail however long it waited.
+    task local_va_wait(int hold_cycles);
+      noc_packet first;
+      noc_packet second;
+      longint    when;
+      longint    tail_exit = -1;
+      longint    head_exit = -1;
+
+      restart_at(3'd2, 3'd3);
+      first = new_packet(DIR_WEST, 3'd1, 3'd3, 3'd5, 3'd3, 3, 2'd0, 0);
+      second = new_packet(DIR_WEST, 3'd1, 3'd3, 3'd5, 3'd3, 3, 2'd1, 0);
+      when = cycle + 3;
+      force_flit(DIR_WEST, first.flits[0], when);
+      force_flit(DIR_WEST, second.flits[0], when + 1);
+      force_flit(DIR_WEST, first.flits[1], when + 2);
+      force_flit(DIR_WEST, second.flits[1], when + 3);
+      wait_cycles(12);
+      offer_packet({3'd3, 3'd5}, 1);
+      wait_cycles(8 + hold_cycles);
+      exit_entry.delete();
+      exit_cycle.delete();
+      record_exits = 1'b1;
+      force_flit(DIR_WEST, first.flits[2], cycle + 3);
+      wait_cycles(16);
+      record_exits = 1'b0;
+      foreach (exit_entry[index])
+        if (exit_entry[index] == DIR_WEST && tail_exit < 0)
+          tail_exit = exit_cycle[index];
+        else if (exit_entry[index] == LOCAL && head_exit < 0)
+          head_exit = exit_cycle[index];
+      if (last_local_head_accept < 0 || tail_exit < 0 || head_exit < 0)
+        fail($sformatf("order: after a wait of %0d cycles the west tail (cycle %0d) or the compute tile's head (cycle %0d) did not leave east",
+                       hold_cycles, tail_exit, head_exit));
+      else if (head_exit != tail_exit + 2)
+        fail($sformatf("order: a compute tile head that waited %0d cycles more for an east VC left %0d cycles after the tail that freed it, expected 2",
+                       hold_cycles, head_exit - tail_exit));
+      force_flit(DIR_WEST, second.flits[2], cycle + 3);
+      drain("order: local head waiting in VC allocation");
+    endtask
+
     task run_order();
       foreach (choices[port, vc])
         choices[port][vc] = new();
@@ -2985,6 +3027,8 @@ module tile_tb;
       drain("order");
       $display("order: %0d free VC choices checked against the model", choice_checks);
       arbitration_order();
+      for (int hold_cycles = 0; hold_cycles < 4; hold_cycles++)
+        local_va_wait(hold_cycles);
 
       // a data VC of the local input holds DATA_VC_DEPTH flits behind a held output
       restart_at(3'd2, 3'd3);
