@@ -237,10 +237,11 @@ The hop latency is counted from the cycle in which a flit arrives at a tile's
 input port to the end of the cycle in which the next router writes it into its
 VC buffer. Over a folded X link the flit passes two link registers, and over a
 Y link it passes the next row's port register. A hop therefore takes 7 cycles
-from an X input and 8 cycles from a Y input, whichever way it leaves. A flit
-from the compute tile reaches the crossbar's local input through the injection
-queue. That input's buffer is written like an X input's, so from there a hop
-also takes 7 cycles.
+from an X input and 8 cycles from a Y input, whichever way it leaves. From the
+local port the hop counts from the ``lcl_in`` transfer: a head taken in cycle 1
+enters the injection queue, is written into the local input's VC buffer at the
+end of cycle 2, is sent on an X output in cycle 6 or appears at a registered Y
+output in cycle 7, and so takes 8 cycles to the next router.
 
 The credit loop of a folded X link is 7 cycles, so the two data VCs of depth
 ``DATA_VC_DEPTH`` sustain min(1, 2 x ``DATA_VC_DEPTH`` / 7) flits per cycle on

@@ -121,8 +121,11 @@ to the tile pin). After the clock tree the FIFO entry clock gates are clocked
 about 118 ps ahead of the registers and need 74 ps of setup, which left about
 130 ps for the VC and valid decode and missed by 48.6 ps at SS. The port
 register puts the FIFO write and the gate enables behind a flop. X inputs come
-from a link register 80 ps after the edge and local inputs from the injection
-queue, so both still write their FIFO directly.
+from a link register 80 ps after the edge, so they write their FIFO directly.
+The local input takes the local unit's send in the cycle of the send, decided
+from the injection queue's registers, the credit counts and the throttle
+lookup; it writes its FIFO directly too, and reaches the gate enables with
+40.7 ps to spare at SS on the routed tile (run record Release 1.4).
 
 Hop latency
 ~~~~~~~~~~~
@@ -137,36 +140,44 @@ when the next router writes the flit into its input FIFO.
      - X input to X output
      - X input to Y output
      - Y input to Y output
+     - lcl_in to X output
    * - 1
      - BW
      - BW
      - port register
+     - transfer into the injection queue
    * - 2 to 4
      - RC, VA, SA
      - RC, VA, SA
      - BW, RC, VA
+     - BW (sent from the queue), RC, VA
    * - 5
      - ST, captured by the first link register in the channel beside the
        sender
      - ST, captured by the tile's Y output register
      - SA
+     - SA
    * - 6
      - second link register, in the channel beside the receiver
      - crosses to the next row, captured by its port register
      - ST, captured by the tile's Y output register
+     - ST, captured by the first link register
    * - 7
      - written into the next router's input FIFO
      - written into the next row's input FIFO
      - crosses to the next row, captured by its port register
+     - second link register
    * - 8
      -
      -
      - written into the next row's input FIFO
+     - written into the next router's input FIFO
 
-The hop latency is therefore 7 cycles from an X input and from the local
-input unit, whose FIFO is written like an X input's, and 8 cycles from a Y
-input, against the requirement of at most 8. Dimension order never turns from
-Y to X.
+The hop latency is therefore 7 cycles from an X input, and 8 cycles from a Y
+input and from the ``lcl_in`` transfer, against the requirement of at most 8.
+From ``lcl_in`` to a Y output the head is captured by the Y output register in
+cycle 6 and written into the next row's input FIFO in cycle 8. Dimension order
+never turns from Y to X.
 
 Credit loops
 ~~~~~~~~~~~~
@@ -1322,8 +1333,10 @@ simulation and power run on one tile netlist rather than eight.
      - both data VCs through the tile, and one VC alone
      - slot 6 to slot 7, and slot 1 to slot 0 over the X wrap link, marking off
    * - ``test=latency``
-     - uncontended head flits, cycle by cycle
-     - uncontended head flits over different X and Y hop counts
+     - uncontended head flits, cycle by cycle, from each link input and from
+       the ``lcl_in`` transfer
+     - uncontended head flits over different X and Y hop counts, and from the
+       ``lcl_in`` transfer to a slot's own Y output
    * - ``test=marking``, ``test=throttle``
      - exact against the model
      - throttle and marking runs against the model
@@ -1345,7 +1358,8 @@ simulation and power run on one tile netlist rather than eight.
    * - figure
      - target
    * - ``hop_latency_cycles``
-     - at most 8 (7 from X inputs, 8 from Y inputs)
+     - at most 8 (7 from X inputs, 8 from Y inputs and from the ``lcl_in``
+       transfer)
    * - ``xlink_rate_pct``
      - at least 99, the lower of the two streams of the row's ``test=link``
    * - ``saturation_pct``

@@ -396,3 +396,19 @@ Runs
      - 0
      - 0
      - own checks 29 of 38; tile SLVT 32.00%, tile mean insertion 200.3 ps (over 197 ps); not a release
+   * - noc_row on the tile of 8a4b0b9 with the detailed route gate on the functional constraints and no hold allowance, commit 4ec05db (:doc:`release_1_4`)
+     - row to its detailed route
+     - -43.8 (flow)
+     - -59.2 ns (flow)
+     - -2.1 at FF (flow)
+     - n/a
+     - 0
+     - the gate stopped the stage on hold -2.1 ps at FF, not listed; with 9d70f36's gate and the row's setup row taken out of the open list it stopped on setup -43.8 ps
+   * - noc_tile and noc_row, release 1.4: make signoff on a clean checkout of 9d70f36 (:doc:`release_1_4`)
+     - every level to GDS, both whole sign-off runs, hand-off, netlist runs, flat timing, own checks
+     - tile -23.0, row -9.2 (sign-off); flat -7.4
+     - tile -4.07 ns, row -4.12 ns (sign-off)
+     - tile +5.5 at FF; row -5.7 at FF, +2.7 at TT, +17.0 at SS (sign-off); flat -7.7 at FF
+     - 0
+     - 0
+     - local hop 8 cycles; T 787.4 ps at SS; SIGNOFF FAIL at both levels (record, and the row's hold); own checks 23 of 38, tile SLVT 32.47%
