@@ -307,6 +307,11 @@ Software configures each row through its AHB-Lite slave after both resets:
 #. Poll STATUS until busy reads 0. STATUS.configured then reads 1, and the
    local ports become ready once the configuration has reached the tiles.
 
+A COMMIT written in the first 5 hclk cycles after ``noc_rst_n`` falls can load
+the registers at once, and the reload after the reset then sends that
+snapshot, not registers written later in the reset. A COMMIT written later in
+the reset stays pending until the noc side has left reset.
+
 Coordinates (ROW_Y and SLOT_X) may only be committed while the network carries
 no packet. Marking and throttle constants can be committed at any time. After
 ``noc_rst_n`` the row reloads its last committed configuration by itself. After
@@ -366,28 +371,38 @@ the SPEF, or when an SDC names an object that is not there.
 Open and unchecked
 ------------------
 
-The design is not signed off. These items of the sign-off open list are still
-open at the build of the views:
+The design is not signed off. The views as delivered are those of release 1.4
+(commit 9d70f36; run record Release 1.4), and these items of the sign-off open list
+are open on them, with that run's figures:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - figure
-   * - ``noc_row:slack:setup/func/*``
-     - row setup -69.5 ps at SS
-   * - ``noc_row:slack:hold/*``
-     - row hold -45.6 ps at FF, -22.3 ps at TT
    * - ``noc_tile:slack:setup/func/*``, ``noc_row:levels:noc_tile``
-     - tile setup -9.6 ps at SS
+     - tile setup -23.0 ps at SS, Y inputs into their port registers
+   * - ``noc_row:slack:setup/func/*``
+     - row setup -9.2 ps at SS, Y inputs into the tiles
+   * - ``noc_row:slack:hold/*``
+     - row hold -5.7 ps at FF, Y inputs of tile 0; +2.7 ps at TT
+   * - ``tile_windows``
+     - the row's tree at the tile pins 17.8 ps (SS) and 15.5 ps (FF) later
+       than the tile's constraints take; the tile reads its Y and local inputs
+       up to 11.7 ps better for hold than the row
+   * - ``flat_timing``
+     - flat setup -7.4 ps at SS, hold -7.7 ps at FF
+   * - ``row_clock``
+     - insertion 611.8 ps at the tile pins against 517 ps, T 787.4 ps against
+       714 ps
+   * - ``row_tree_route``
+     - 14 of the tree's 37 nets moved by the row's ECO after their own route
+   * - ``tile_clock``
+     - tile mean insertion 198.7 ps at SS against 197 ps
    * - ``tile_utilization``
-     - about 54% against 62%
+     - 54.6% against 62%
    * - ``row_outline``
      - 21.1:1 against about 24:1
-   * - ``flat_timing``
-     - flat setup -58.3 ps at SS, hold -24.6 ps at FF
-   * - ``row_clock``
-     - insertion 594.3 ps at the tile pins against 517 ps, T 771.7 ps against 714 ps
 
 Beyond the list:
 

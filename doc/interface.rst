@@ -128,12 +128,14 @@ Y- from row 0). The VC that a packet takes on a link is chosen within its class
 
 The rule keeps the channel graph free of cycles in each class, and lets every
 link use both VCs of a class. Where the rule allows either VC and only one is
-free, the router takes that one. Where both are free, the head takes the VC
-that its input VC did not take at its last allocation, and the first VC after
-reset. Each input VC of each router keeps its own turn, and every allocation
-counts, also one that had a single VC to choose. Packets between one source and
-one destination can therefore overtake each other, and their order is not kept.
-Flits within one packet always stay in order.
+free, the router takes that one. An output VC is free from the cycle after its
+packet's tail wins switch allocation, whether or not its credits are back.
+Where both are free, the head takes the VC that its input VC did not take at
+its last allocation, and the first VC after reset. Each input VC of each router
+keeps its own turn, and every allocation counts, also one that had a single VC
+to choose. Packets between one source and one destination can therefore
+overtake each other, and their order is not kept. Flits within one packet
+always stay in order.
 
 Requests that meet in one cycle are served in round-robin order, each arbiter
 starting after the request it served last and at the lowest index after reset:
@@ -377,16 +379,19 @@ Throttle and marking
 Marking
 ~~~~~~~
 
-Each output unit keeps a credit count for each VC of its downstream buffer.
-For each data VC (0 and 1) of each of its five outputs it also counts, in an
-8-bit counter that stops at 255, the consecutive cycles in which the credit
-count has been below ``cfg_mark_threshold``. In the cycle in which a data flit
-crosses the crossbar to output VC v, it is marked when the credit count of v
-is below the threshold in that cycle and the counter of v has reached
-``cfg_mark_window``. The credit count in that cycle already excludes the flit
-itself. A marked flit keeps its mark to its destination. A threshold of 0 turns
-marking off. Notification flits are never marked, and their mark bit passes
-unchanged.
+Each output unit keeps a credit count for each VC of its downstream buffer. For
+each data VC (0 and 1) of each of its five outputs it also counts, in an 8-bit
+counter that stops at 255, the consecutive cycles in which the credit count has
+been below ``cfg_mark_threshold``. In the cycle in which a data flit crosses
+the crossbar to output VC v, it is marked when the credit count of v is below
+the threshold in that cycle and was below it in each of the ``cfg_mark_window``
+cycles before. The credit count in that cycle already excludes the flit itself.
+Marking reads the credit count without a credit that arrived in the cycle
+before, which switch allocation can already spend. The local output's data VC 0
+has 6 credits, one for each entry of the ejection path, returned as flits are
+transferred on ``lcl_out``. A marked flit keeps its mark to its destination. A
+threshold of 0 turns marking off. Notification flits are never marked, and
+their mark bit passes unchanged.
 
 Injection throttle
 ~~~~~~~~~~~~~~~~~~
@@ -661,15 +666,22 @@ the next commit.
   then and starts the handshake. A COMMIT written while a commit is pending or
   in progress is merged into the pending one.
 * STATUS.busy is 1 from the COMMIT write until the handshake has completed.
-  STATUS.configured is the snapshot's configured bit.
+  While the noc side is in reset, STATUS.busy is 1 only for a pending COMMIT,
+  and it is 1 again during the reload that follows ``noc_rst_n`` until that
+  handshake completes. STATUS.configured is the snapshot's configured bit.
 * The snapshot does not change while a handshake is in progress, whatever the
   resets do, so a commit reaches the network whole or not at all.
-* A COMMIT written while ``noc_rst_n`` is asserted stays pending, with
-  STATUS.busy at 1, until the noc side has left reset. It then loads the
-  registers as they are at that moment, and its handshake also serves as the
-  reload. A handshake that ``noc_rst_n`` cuts short is started again after the
-  reset with the same snapshot. Every access completes with no wait state,
-  whatever the handshake does.
+* A COMMIT written in the first 5 hclk cycles after ``noc_rst_n`` falls can
+  load the registers at once, and the reload after the reset sends that
+  snapshot: the reset reaches the crossing after the ``noc_rst_n`` synchronizer
+  and the crossing's armed register (three noc_clk cycles, within two hclk
+  cycles), and the hclk side learns of it after its two synchronizer stages and
+  one more cycle where a stage resolves late. A COMMIT written later while
+  ``noc_rst_n`` is asserted stays pending, with STATUS.busy at 1, until the noc
+  side has left reset. It then loads the registers as they are at that moment,
+  and its handshake also serves as the reload. A handshake that ``noc_rst_n``
+  cuts short is started again after the reset with the same snapshot. Every
+  access completes with no wait state, whatever the handshake does.
 
 Resets
 ------
@@ -708,7 +720,9 @@ ends before ``hresetn`` begins lets the reload take the unknown snapshot, which
 can configure the network with unknown coordinates until the next
 ``noc_rst_n``.
 
-``noc_rst_n`` resets the whole network. A Y link cannot refuse a flit or
+``noc_rst_n`` resets the whole network. A tile enters and leaves reset six
+noc_clk cycles after ``noc_rst_n`` changes at the row pin (two synchronizer
+stages and four ``cfg_pipe`` stages). A Y link cannot refuse a flit or
 resynchronize its credits, so the chip must assert ``noc_rst_n`` of every row
 together, and the compute tiles must treat it as a loss of every packet in
 flight. When ``noc_rst_n`` ends, the noc side asks the hclk side to send the
