@@ -184,13 +184,22 @@ tile's windows take:
   pins take edges of 136 to 159 ps on the tree stage's estimates, where the
   view gives 192 ps.
 - The taps come within half a delay buffer (28 ps) of their target: 772.2 to
-  786.8 ps against 777.2 ps after the balance.
+  786.8 ps against 777.2 ps after the tree stage's balance, on placement
+  estimates. The ECO balances them again on extracted wires: its target is
+  689.7 ps, and after it removed one or two delay buffers of 22.4 ps from
+  every tap they stand at 680.1 to 697.9 ps, 689.6 ps on average. The row's
+  registers therefore sit on the target as a whole.
 
-Updating the tile's tree terms alone would move its hold windows by about
-4 ps; a balance on the tile's mean insertion at the edge that the pins take
-moves the target by about 5 ps, which this build's taps, all within half a
-step of either target, would not follow. Neither was built. The miss is listed
-in signoff/pending (noc_row:slack:hold and tile_windows).
+So the row's registers stand where its balance puts them, and the shift
+against the tile's windows comes from the target's definition (about 5 ps:
+the view's latest register at a 20 ps edge against the tile's mean insertion
+at the edge that the pins take) and from the tile's window terms, which were
+measured on an earlier build (the tree's latency and spread, about 4 ps, and
+the offsets of the row's reading). Updating the tile's terms from this row
+would move the hold padding into the tile, at about twice its FF delay in SS
+setup; balancing on the tile's mean moves the target by about 5 ps, within
+half a step of most taps. Neither was built. The miss is listed in
+signoff/pending (noc_row:slack:hold and tile_windows).
 
 Record
 ------

@@ -43,8 +43,9 @@ constraints. Releases 1.3 (622861d), 1.2 (28ceed3), 1.1 (af7e2af) and 1.0
   the Y inputs of tile 0 (206 endpoints), which the tile meets under its own
   windows: the row's registers now stand about 11 ps earlier against the tile
   interiors than the tile's windows take (run record Release 1.4, section Row
-  hold at FF). Both are listed in signoff/pending. Its `levels` check is open
-  on the tile.
+  hold at FF). Both are listed in signoff/pending, the hold miss since the
+  run, which read it as unlisted; the record's figures were renewed after the
+  run. Its `levels` check is open on the tile.
 * Flat timing misses setup by 7.4 ps at SS across the tile boundary and hold
   by 7.7 ps at FF on the Y and local inputs into the tiles.
 * The row's tree reaches the tile pins at 611.8 ps at SS with a spread of
