@@ -138,7 +138,7 @@ channels. ``hclk`` clocks only the west end region. In ``shift`` both clocks
 run at 10 ns.
 
 The insertion delays of the final row, on sign-off's extraction, nominal
-(``make figures-row`` and the row's figures at FF in the run of release 1.3):
+(``make figures-row`` and the row's figures at FF in the run of release 1.4):
 
 .. list-table::
    :header-rows: 1
@@ -147,19 +147,22 @@ The insertion delays of the final row, on sign-off's extraction, nominal
      - SS
      - FF
    * - tile clock pins
-     - 608.0 ps (606.1 to 609.0)
-     - 480.8 ps (477.9 to 485.3)
+     - 611.8 ps (609.7 to 615.3)
+     - 485.5 ps (479.7 to 492.8)
    * - tile registers, through the tile's own tree
-     - 608.0 + 181.2 ps
-     - 480.8 + 125.9 ps
+     - 611.8 + 175.4 ps
+     - 485.5 + 121.8 ps
    * - row registers
-     - 790.3 ps (773.6 to 807.5)
-     - 601.3 ps (589.2 to 617.3)
+     - 787.5 ps (770.9 to 807.0)
+     - 598.9 ps (581.7 to 618.3)
    * - mean of all registers (T)
-     - 789.8 ps
-     - 604.0 ps
+     - 787.4 ps
+     - 603.1 ps
 
-``hclk`` reaches its registers in 48.1 to 59.6 ps at SS with OCV applied (the
+The tile's own tree is the ``max_clock_tree_path`` of its view at a 20 ps
+edge, which the row balances its registers on.
+
+``hclk`` reaches its registers in 44.7 to 65.3 ps at SS with OCV applied (the
 row's final clock latency report). The row's Liberty views (section Views)
 fold the insertion into their clock-to-output and setup arcs. The chip must balance
 ``noc_clk`` of all eight rows to one another at their mean register arrival,

@@ -1071,12 +1071,14 @@ measured on the built row by ``make port-windows``: the tile alone and the row
 at its worst tile are timed at every Y and local port, setup at SS and hold at
 FF, on their final parasitics, and the own checks fail when the tile reads any
 port more than 3 ps better than the row does. Flat timing of both levels reads
-hold at these inputs about 4 ps worse than the row does through the tile's
-view, and setup about 11 ps better, which the offsets do not cover. With the
-offsets right, both
-levels read these ports alike, the hold padding is the row's, and the setup
-miss at SS is one figure, the window's deficit (run record Port windows as the
-row reads them).
+hold at these inputs a few ps worse than the row does through the tile's view,
+which the offsets do not cover. With the offsets right, both levels read these
+ports alike, the hold padding is the row's, and the setup miss at SS is one
+figure, the window's deficit (run record Port windows as the row reads them).
+The offsets below were measured on an earlier build: on release 1.4 the tile
+reads its Y and local inputs 10 to 12 ps better for hold and 12 to 15 ps worse
+for setup than the row, which misses hold at FF on tile 0's Y inputs (run
+record Release 1.4).
 
 .. list-table:: Offsets in the tile's constraints, against the model above
    :header-rows: 1
@@ -1111,9 +1113,9 @@ port paths within 35.45 ps). The cells that take the clock edge at the tile
 pin are BUFx24 of SLVT like the tree's root, because the row's edge there is
 slow and RVT cells followed it twice as much as the tree, which left the row
 with hold misses. Against the mean of all registers the branch gives about 26
-ps of window on placement estimates; the working build's tile went from -43.2
-to -19.0 ps and its row from -39.3 to -13.6 ps at sign-off (run record Port
-register clock branch).
+ps of window on placement estimates; with it the tile reads -23.0 ps and the
+row -9.2 ps at sign-off in release 1.4, against -43.2 and -39.3 ps in release
+1.3 (run records Port register clock branch and Release 1.4).
 
 Other paths
 ~~~~~~~~~~~
