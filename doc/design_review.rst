@@ -510,9 +510,9 @@ covers it.
        62% its global route left 43,992 tracks of overflow on M6 (95.9%) and
        2,000 on M4. On release 1.3's tile with 728 threshold swaps, which
        changed only its timing view, the row's placement moved and its route
-       rested at 64,822 violations.
-     - Run records Row congestion at the west channels, Row route margin and
-       Release 1.3.
+       rested at 64,822 violations. The row of release 1.4 routed to 0.
+     - Run records Row congestion at the west channels, Row route margin,
+       Release 1.3 and Release 1.4.
    * - G4
      - Hold padding in SLVT met the tile's setup in release 1.0's windows but
        broke the old IR share and the row's route.
