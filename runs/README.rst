@@ -412,3 +412,11 @@ Runs
      - 0
      - 0
      - local hop 8 cycles; T 787.4 ps at SS; SIGNOFF FAIL at both levels (record, and the row's hold); own checks 23 of 38, tile SLVT 32.47%
+   * - noc_tile with its windows taken from the release 1.4 row, noc_row on it, working build not committed (:doc:`release_1_4`)
+     - both levels to GDS, sign-off's slack check, port windows
+     - tile -44.1, row -50.5 (sign-off)
+     - tile -7.87 ns, row -72.0 ns (sign-off)
+     - tile +4.9 at FF; row +6.5 at FF (sign-off)
+     - n/a
+     - 0
+     - the tile view's latest register 20 ps later, and the row's reading with it; not kept

@@ -201,6 +201,43 @@ setup; balancing on the tile's mean moves the target by about 5 ps, within
 half a step of most taps. Neither was built. The miss is listed in
 signoff/pending (noc_row:slack:hold and tile_windows).
 
+Trial: the tile's windows from this row
+---------------------------------------
+
+A working build, not committed and not a release, took the tile's window terms
+from the release's row as the tile's constraints describe: the tree at the
+tile pins 612 ps at SS and 486 ps at FF with an FF spread of 13 ps, inputs 17
+ps later at SS than the model (Y credits 24 ps) and 7 ps earlier at FF,
+outputs 30 ps less late and 6 ps less early, with the tile's sign-off port
+budgets to match. The tile was built again from synthesis, the row on it to
+GDS, and both were timed by sign-off's slack check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - trial
+   * - tile setup at SS; hold at FF
+     - -23.0 ps; +5.5 ps
+     - -44.1 ps (286 endpoints); +4.9 ps
+   * - row setup at SS; hold at FF
+     - -9.2 ps; -5.7 ps
+     - -50.5 ps (2,287 endpoints, TNS -72.0 ns); +6.5 ps
+   * - tile view's latest register at a 20 ps edge
+     - 175.4 ps
+     - 195.4 ps
+   * - tile's slack less the row's, Y inputs: setup at SS; hold at FF
+     - -12.8 ps; +11.7 ps
+     - +6.9 ps; -11.7 ps
+
+The hold padding that the new windows put into the tile moved its latest
+register 20 ps later, the row balanced its registers 20 ps later with it, and
+the row's reading swung past the windows by as much as it had missed them.
+The terms do not converge this way while the row balances on the tile's
+latest register, so the trial was not kept; a balance on a figure that the
+windows do not move, such as the tile's mean insertion, comes first.
+
 Record
 ------
 

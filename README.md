@@ -79,7 +79,10 @@ Known weaknesses, beyond the open list:
   plan's model takes at the edge that the tile pins see (about 155 ps), and
   its taps come within half a delay buffer (28 ps) of their target; the tile's
   latest register moved 7 ps earlier in this release and the row's hold at
-  tile 0 with it (run record Release 1.4).
+  tile 0 with it. A trial that took the tile's windows from this row moved
+  the tile's latest register 20 ps later, and the row's reading past the
+  windows by as much (row setup -50.5 ps), so it was not kept (run record
+  Release 1.4).
 * The row's flow figures of shift mode are read with the shift constraints
   over the functional exceptions.
 * Every change of the tile or of the row's ECO can move the row's tree: band
