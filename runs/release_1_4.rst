@@ -235,8 +235,10 @@ The hold padding that the new windows put into the tile moved its latest
 register 20 ps later, the row balanced its registers 20 ps later with it, and
 the row's reading swung past the windows by as much as it had missed them.
 The terms do not converge this way while the row balances on the tile's
-latest register, so the trial was not kept; a balance on a figure that the
-windows do not move, such as the tile's mean insertion, comes first.
+latest register, so the trial was not kept. The tile's mean insertion at SS
+moved less, from 198.7 to 206.3 ps, where its latest register moved from 210.4
+to 232.9 ps (``make figures-tile``); a balance on a figure that the windows
+move less comes first.
 
 Record
 ------
