@@ -68,7 +68,10 @@ include flow/tile_route.mk
 # From the routed tile with extracted parasitics. Each corner's Liberty comes
 # from a session that loads that corner alone (TILE_CORNERS in
 # flow/tile_route.mk).
-TILE_VIEWS := $(TILE)/noc_tile.lef $(TILE_CORNERS:%=$(TILE)/noc_tile_%.lib)
+# The same session writes the tile's mean insertion against the clock pin's
+# slew, on which the row balances its registers.
+TILE_VIEWS := $(TILE)/noc_tile.lef $(TILE_CORNERS:%=$(TILE)/noc_tile_%.lib) \
+  $(TILE_CORNERS:%=$(TILE)/noc_tile_insertion_%.tsv)
 
 $(TILE)/stamp.abstract: $(TILE)/final.odb FORCE
 	@flow/stamp.sh $@ $(TILE)/final.odb flow/tile_abstract.tcl $(TILE_COMMON)
@@ -77,6 +80,7 @@ $(TILE)/noc_tile_%.lib: $(TILE)/stamp.abstract
 	FLOW_CORNER=$* $(call layout,$(TILE),flow/tile_abstract.tcl,$(TILE)/abstract_$*.log)
 
 $(TILE)/noc_tile.lef: $(TILE)/noc_tile_SS.lib
+$(TILE)/noc_tile_insertion_%.tsv: $(TILE)/noc_tile_%.lib ;
 
 abstract-tile: $(TILE_VIEWS)
 

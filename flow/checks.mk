@@ -4,13 +4,15 @@
 # SLVT share of the row's own cells, outline, channels and end regions from the
 # final DEF, and the clock at the tile pins and the row's registers at SS on
 # the extracted row.
-$(ROW)/figures.tsv: $(ROW)/final.odb $(ROW)/final.def $(ROW)/final.spef $(TILE)/noc_tile_SS.lib scripts/row_figures.tcl
+$(ROW)/figures.tsv: $(ROW)/final.odb $(ROW)/final.def $(ROW)/final.spef $(TILE)/noc_tile_SS.lib $(TILE)/noc_tile_insertion_SS.tsv \
+  scripts/row_figures.tcl
 	FLOW_TILE=$(TILE) FIGURES_OUT=$(ROW)/figures.txt $(call layout,$(ROW),scripts/row_figures.tcl,$(ROW)/figures.log)
 
 $(ROW)/figures.txt: $(ROW)/figures.tsv ;
 
 # The tile pins at FF, against the tile's hold windows.
-$(ROW)/figures_FF.tsv: $(ROW)/final.odb $(ROW)/final.def $(ROW)/final.spef $(TILE)/noc_tile_FF.lib scripts/row_figures.tcl
+$(ROW)/figures_FF.tsv: $(ROW)/final.odb $(ROW)/final.def $(ROW)/final.spef $(TILE)/noc_tile_FF.lib $(TILE)/noc_tile_insertion_FF.tsv \
+  scripts/row_figures.tcl
 	FIGURES_CORNER=FF FLOW_TILE=$(TILE) FIGURES_OUT=$(ROW)/figures_FF.txt $(call layout,$(ROW),scripts/row_figures.tcl,$(ROW)/figures_FF.log)
 $(TILE)/figures.tsv: $(TILE)/figures.txt ;
 
@@ -57,9 +59,9 @@ $(ROW)/clock_route.tsv: $(ROW)/clock_nets_routed.tsv $(ROW)/clock_nets_final.tsv
 	  --out $(ROW)/clock_route.txt --table $@
 
 # PORT WINDOWS
-# Slack at the Y and local ports, setup at SS and hold at FF, of the tile alone
-# under its own constraints and of the row at the worst of its eight tiles, on
-# the final parasitics. The tile's windows hold when it reads no port better
+# Slack at the Y, local, configuration and reset ports, setup at SS and hold
+# at FF, of the tile alone under its own constraints and of the row at the worst
+# of its eight tiles, on the final parasitics. The tile's windows hold when it reads no port better
 # than the row does.
 port_slack = PORT_LEVEL=$(1) PORT_CORNER=$(2) PORT_OUT=$(3) FLOW_TILE=$(TILE) \
   $(call layout,$(if $(filter tile,$(1)),$(TILE),$(ROW)),scripts/port_slack.tcl,$(basename $(3)).log)

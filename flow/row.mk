@@ -3,7 +3,7 @@
 # ROW LAYOUT THROUGH PLACEMENT
 # One session a stage, each from the checkpoint of the one before, rerun when the
 # content of its inputs changes. The tile enters as its abstract and slow view.
-ROW_TILE_VIEWS := $(TILE)/noc_tile.lef $(TILE)/noc_tile_SS.lib
+ROW_TILE_VIEWS := $(TILE)/noc_tile.lef $(TILE)/noc_tile_SS.lib $(TILE)/noc_tile_insertion_SS.tsv
 ROW_COMMON := flow/load.tcl flow/extract.tcl flow/kit.tcl flow/tile_config.tcl flow/row_setup.tcl \
   constraints/noc_row.func.sdc $(ROW_TILE_VIEWS) $(wildcard $(FLOW_HOOKS)/row_*.tcl) "$(TOOL_VERSIONS)"
 
@@ -36,7 +36,7 @@ place-row: $(ROW)/placed.def
 # slack, detailed route, and an ECO on the routed row that repairs setup and
 # hold on extracted wires, routes the changed nets again and places the
 # fillers. These stages also read the tile's fast view.
-ROW_FAST_VIEW := $(TILE)/noc_tile_FF.lib
+ROW_FAST_VIEW := $(TILE)/noc_tile_FF.lib $(TILE)/noc_tile_insertion_FF.tsv
 
 $(eval $(call row_stage,cts,placed.odb,cts.odb,$(ROW_FAST_VIEW)))
 $(eval $(call row_stage,bands,cts.odb,banded.odb,$(ROW_FAST_VIEW)))

@@ -197,13 +197,13 @@ report_cts -out_file $build/cts_tree.txt
 # BALANCE
 # The port budgets count from the mean clock of the registers, and the tiles take
 # their Y and local ports straight from the row pins, so every tap's registers
-# must see the clock when the tile interiors do (tile pin plus the tile's own
-# tree of about 235 ps, from its timing view). Each tap gets delay buffers behind
-# its feed until it comes within half a buffer of that target.
+# must see the clock when the tile interiors do: the tile pin plus the tile's
+# mean insertion at the pin's slew (tile_insertion in flow/row_setup.tcl). Each
+# tap gets delay buffers behind its feed until it comes within half a buffer of
+# the mean interior.
 set ::clock_tree_built 1
 read_sdc constraints/noc_row.func.sdc
 set_propagated_clock [all_clocks]
-set tile_depth [tile_insertion_delay]
 proc pin_latency {pin} {
   with_output_to_variable text [list report_arrival -scene SS -digits 3 $pin]
   if {![regexp {\(noc_clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
@@ -241,7 +241,8 @@ set delay_count 0
 for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
   set pins [lmap tile [tiles] {pin_latency [$tile getName]/noc_clk}]
-  set target [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + $tile_depth}]
+  set depths [lmap tile [tiles] {tile_insertion [get_pins [$tile getName]/noc_clk]}]
+  set target [expr {([tcl::mathop::+ {*}$pins] + [tcl::mathop::+ {*}$depths]) / [llength $pins]}]
   set latency {}
   foreach tap [dict keys $tap_pins] {
     dict set latency $tap [mean_latency [lrange [dict get $tap_pins $tap] 0 39]]
@@ -295,12 +296,13 @@ set_dont_touch $clock_cells
 
 estimate_parasitics -placement
 set pins [lmap tile [tiles] {pin_latency [$tile getName]/noc_clk}]
+set depths [lmap tile [tiles] {tile_insertion [get_pins [$tile getName]/noc_clk]}]
 foreach tap [dict keys $tap_pins] {
   dict set latency $tap [mean_latency [lrange [dict get $tap_pins $tap] 0 39]]
 }
 set channel [open $build/cts_balance.txt w]
-puts $channel [format "target %.1f ps at SS on placement estimates (tile pins %.1f to %.1f ps, tile's own tree %.1f ps), delay buffer %.1f ps" \
-  $target [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] $tile_depth $delay_step]
+puts $channel [format "target %.1f ps at SS on placement estimates (tile pins %.1f to %.1f ps, tile's mean insertion %.1f to %.1f ps), delay buffer %.1f ps" \
+  $target [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths] $delay_step]
 puts $channel [format "%-8s %7s %10s %6s" tap branch latency_ps cells]
 foreach tap [lsort -dictionary [dict keys $latency]] {
   puts $channel [format "%-8s %7d %10.1f %6d" $tap [dict get $tap_branch $tap] [dict get $latency $tap] [llength [chain_cells $tap]]]

@@ -26,8 +26,8 @@ set before [list [worst_slack -max -corner SS] [total_negative_slack -max -corne
 
 # CLOCK BALANCE ON EXTRACTED WIRES
 # The tree was balanced on global routes, and extracted, the registers of the
-# taps came out later than the tile interiors (tile pin plus the tile's own
-# insertion delay). The port budgets count from the registers' mean, so each tap
+# taps came out later than the tile interiors (tile pin plus the tile's mean
+# insertion at the pin's slew). The port budgets count from the registers' mean, so each tap
 # whose registers are late by more than half a delay buffer loses buffers from the
 # end of its chain. The nets that a removed buffer joined are routed again below.
 proc mean_arrival {pin} {
@@ -37,8 +37,7 @@ proc mean_arrival {pin} {
   }
   expr {($early + $late) / 2}
 }
-set tile_depth [tile_insertion_delay]
-set interiors [lmap tile [tiles] {expr {[mean_arrival [$tile getName]/noc_clk] + $tile_depth}}]
+set interiors [lmap tile [tiles] {expr {[mean_arrival [$tile getName]/noc_clk] + [tile_insertion [get_pins [$tile getName]/noc_clk]]}}]
 set balance_target [expr {[tcl::mathop::+ {*}$interiors] / [llength $interiors]}]
 
 set tap_pins [dict create]

@@ -337,25 +337,65 @@ proc shift_figures {} {
   return [row_figures shift]
 }
 
-# The tile's own clock insertion delay at a 20 ps slew on its clock pin, from the
-# max_clock_tree_path arc of the loaded view.
-proc tile_insertion_delay {} {
-  set channel [open $::tile_views/noc_tile_$::corner.lib]
-  set text [read $channel]
-  close $channel
-  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template values]} {
-    return 0.0
+# TILE INTERIORS
+# A tile's port budgets count from its mean register arrival, midway between
+# early and late, so the row balances its registers on that figure: the tile
+# pin's own arrival plus the tile's mean insertion at the slew that the row's
+# tree gives at the pin. The tile flow writes the mean insertion for a range of
+# clock pin slews with each corner's view (flow/tile_abstract.tcl); it follows
+# the tile's whole tree, where a single register's latency can move by three
+# times as much from one build of the tile to the next.
+proc read_tile_insertion {corner} {
+  set path $::tile_views/noc_tile_insertion_$corner.tsv
+  if {![file isfile $path]} {
+    error "no mean insertion table of noc_tile at $corner ($path)"
   }
-  set at [string first "lu_table_template($template)" $text]
-  regexp -start $at {index_1\("([^"]*)"\)} $text -> slews
-  set best 0
-  set slews [split $slews ,]
-  for {set index 1} {$index < [llength $slews]} {incr index} {
-    if {abs([lindex $slews $index] - 20) < abs([lindex $slews $best] - 20)} {
-      set best $index
+  set channel [open $path]
+  set table {}
+  foreach line [split [read $channel] \n] {
+    if {$line eq "" || [string match #* $line]} {
+      continue
+    }
+    if {[scan $line "%f %f" slew mean] != 2} {
+      close $channel
+      error "$path: not a slew and mean insertion line: $line"
+    }
+    lappend table $slew $mean
+  }
+  close $channel
+  if {[llength $table] < 4} {
+    error "$path: fewer than two slews"
+  }
+  return $table
+}
+
+# The mean rising slew at a pin at the session's corner.
+proc pin_slew {pin} {
+  set scene {}
+  if {[llength [sta::scenes]] > 1} {
+    set scene [list -scene $::corner]
+  }
+  with_output_to_variable text [list report_slews {*}$scene $pin]
+  if {![regexp {\^ ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    error "no rising slew at [get_full_name $pin]: $text"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+# The tile's mean insertion behind the clock pin, interpolated in the table at
+# the pin's slew. A slew outside the table is an error.
+proc tile_insertion {pin} {
+  if {![info exists ::tile_insertion_table($::corner)]} {
+    set ::tile_insertion_table($::corner) [read_tile_insertion $::corner]
+  }
+  set slew [pin_slew $pin]
+  set table $::tile_insertion_table($::corner)
+  foreach {s0 m0} [lrange $table 0 end-2] {s1 m1} [lrange $table 2 end] {
+    if {$slew >= $s0 && $slew <= $s1} {
+      return [expr {$m0 + ($m1 - $m0) * ($slew - $s0) / ($s1 - $s0)}]
     }
   }
-  return [lindex [split $values ,] $best]
+  error "slew [format %.1f $slew] ps at [get_full_name $pin] lies outside the tile's insertion table ($table)"
 }
 
 # Worst hold slack at the row's own registers and output ports. The tile pins

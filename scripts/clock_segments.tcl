@@ -123,8 +123,9 @@ foreach scene {SS FF} {
 }
 
 # DELAY CHAINS AND REGISTER TAPS
-set tile_depth [tile_insertion_delay]
-puts $report "\nSS: register taps (tile's own insertion [format %.1f $tile_depth] ps at SS)"
+set tile_depths [lmap tile [tiles] {tile_insertion [get_pins [$tile getName]/noc_clk]}]
+set tile_depth [expr {[tcl::mathop::+ {*}$tile_depths] / [llength $tile_depths]}]
+puts $report "\nSS: register taps (tile's mean insertion at its pins' slews [format %.1f $tile_depth] ps at SS)"
 puts $report [format "%-8s %6s %10s %10s %10s %10s %10s %10s" tap chain chain_ps buffer_ps regs min_ps mean_ps max_ps]
 set tap_cells [lsort -dictionary [lmap inst [$block getInsts] {
   expr {[regexp {^noc_clk_tap\d+[we]$} [$inst getName]] ? [$inst getName] : [continue]}
@@ -214,8 +215,9 @@ puts $report "\ninsertion (nominal, mean and range) and slack"
 foreach scene {SS FF} {
   set saved $::corner
   set ::corner $scene
-  set depth [tile_insertion_delay]
+  set depths [lmap tile $tile_names {tile_insertion [get_pins $tile/noc_clk]}]
   set ::corner $saved
+  set depth [expr {[tcl::mathop::+ {*}$depths] / [llength $depths]}]
   set pins [lmap tile $tile_names {nominal $tile/noc_clk $scene}]
   set registers {}
   foreach pin $register_clocks {
@@ -227,7 +229,7 @@ foreach scene {SS FF} {
   }
   set interior_mean [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + $depth}]
   set register_mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
-  puts $report [format "%s tile pins %.1f (%.1f to %.1f), tile's own tree %.1f, tile interiors %.1f, row registers %.1f (%.1f to %.1f, %d), T %.1f ps" \
+  puts $report [format "%s tile pins %.1f (%.1f to %.1f), tile's mean insertion %.1f, tile interiors %.1f, row registers %.1f (%.1f to %.1f, %d), T %.1f ps" \
     $scene [expr {$interior_mean - $depth}] [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] $depth $interior_mean \
     $register_mean [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] [llength $registers] \
     [expr {($register_mean + $interior_mean) / 2}]]

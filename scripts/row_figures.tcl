@@ -10,7 +10,7 @@ proc setting {name default} {
 set design [setting FIGURES_DESIGN $build/final.odb]
 set layout [setting FIGURES_DEF $build/final.def]
 set parasitics [setting FIGURES_SPEF $build/final.spef]
-foreach path [list $design $layout $parasitics $tile_views/noc_tile_$corner.lib] {
+foreach path [list $design $layout $parasitics $tile_views/noc_tile_$corner.lib $tile_views/noc_tile_insertion_$corner.tsv] {
   if {![file isfile $path] || [file size $path] == 0} {
     error "row figures: missing or empty input $path"
   }
@@ -90,8 +90,9 @@ set north_band [expr {$height - $south_band - $tile_height}]
 # CLOCK AT THE CORNER
 # Nominal arrivals (the mean of early and late under the symmetric derates) at
 # the tile clock pins and at the row's own noc_clk registers, on the extracted
-# wires. A tile interior is its pin plus the tile's own insertion delay from its
-# view at the same corner. T is the mean of the registers' and the interiors' means.
+# wires. A tile interior is its pin plus the tile's mean insertion at the pin's
+# slew, from the table written with its view at the same corner (tile_insertion
+# in flow/row_setup.tcl). T is the mean of the registers' and the interiors' means.
 proc nominal {pin} {
   expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}
 }
@@ -109,11 +110,9 @@ foreach pin [all_registers -clock [get_clocks noc_clk] -clock_pins] {
 if {[llength $pins] != 8 || ![llength $registers]} {
   error "row figures: [llength $pins] tile clock pins and [llength $registers] row registers timed"
 }
-set depth [tile_insertion_delay]
-if {$depth <= 0} {
-  error "row figures: no clock insertion delay in $tile_views/noc_tile_$corner.lib"
-}
-set interiors [lmap pin $pins {expr {$pin + $depth}}]
+set depths [lmap name $tile_names {tile_insertion [get_pins $name/noc_clk]}]
+set depth [mean $depths]
+set interiors [lmap pin $pins d $depths {expr {$pin + $d}}]
 set register_mean [mean $registers]
 set T [expr {($register_mean + [mean $interiors]) / 2}]
 set together [concat $registers $interiors]
@@ -138,7 +137,7 @@ set figures [list \
   row_tile_pin_mean [format %.1f [mean $pins]] ps "tile clock pins at $corner, mean" \
   row_tile_pin_max [format %.1f [tcl::mathfunc::max {*}$pins]] ps "tile clock pins at $corner, latest" \
   row_tile_pin_skew [format %.1f [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]] ps "tile clock pins at $corner, spread" \
-  row_tile_depth [format %.1f $depth] ps "tile's own insertion delay in its $corner view" \
+  row_tile_depth [format %.1f $depth] ps "tile's mean insertion at its pins' slews, $corner" \
   row_registers [llength $registers] count "row noc_clk registers" \
   row_register_min [format %.1f [tcl::mathfunc::min {*}$registers]] ps "row registers at $corner, earliest" \
   row_register_mean [format %.1f $register_mean] ps "row registers at $corner, mean" \
