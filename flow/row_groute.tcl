@@ -87,17 +87,16 @@ proc row_setup_slack {scene} {
 }
 
 # DETAILED ROUTE GATE
-# Hold at the row's registers and outputs must be within the 50 ps that the ECO's
-# hold buffers can win. The tile pins wired straight to row ports are left out,
-# because their slack rests on the port budgets of both levels and on the tree,
-# which the detailed route does not change.
+# Hold at the row's registers and outputs is reported here but not gated. On
+# global-route estimates the tree's long feeds to the register taps read far
+# slower than on extracted wires: the west tap's registers read up to 1,112.8
+# ps at SS (late) here, where the detailed route's extraction put that tap's
+# mean at 747.2 ps, so hold at FF read -61.6 ps here and -3.3 ps after the
+# detailed route (run record Release 1.5). The detailed route stage gates hold
+# on extracted wires, against the ECO's hold margin.
 set gate_failures {}
 foreach scene {SS FF} {
-  set hold [row_hold_slack $scene]
-  lappend summary [format "hold WNS at row registers and outputs, %s %8.1f ps" $scene $hold]
-  if {$hold < -50} {
-    lappend gate_failures [format "hold slack %.1f ps at %s" $hold $scene]
-  }
+  lappend summary [format "hold WNS at row registers and outputs, %s %8.1f ps" $scene [row_hold_slack $scene]]
 }
 row_checks row_groute
 write_db $build/grouted.odb

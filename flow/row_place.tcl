@@ -17,6 +17,7 @@ estimate_parasitics -placement
 # drawn by the link resets that the same register drives. Each such register, and
 # the inverter between it and the pin, is moved level with the pin within its strip.
 set moved 0
+set config_drivers 0
 foreach tile [tiles] {
   foreach iterm [$tile getITerms] {
     set pin [[$iterm getMTerm] getName]
@@ -50,9 +51,22 @@ foreach tile [tiles] {
       $cell setLocation [lindex [$cell getLocation] 0] $y
     }
     incr moved
+    # The cell that drives the pin takes drive 4, as the tile's constraints take
+    # a BUFx4 at these inputs: an INVx1 there gave a 129 ps edge into the tile,
+    # whose first gates then read up to 90 ps later than the tile alone does. It
+    # is kept from the repairs, whose hold and area steps size cells down.
+    set driver [lindex $chain 0]
+    if {[regexp {^(INV|BUF|SDFH)x(\d)_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> kind drive flavour] && $drive < 4} {
+      set stronger [[ord::get_db] findMaster ${kind}x4_ASAP7_75t_$flavour]
+      if {$stronger ne "NULL"} {
+        $driver swapMaster $stronger
+        incr config_drivers
+      }
+    }
+    $driver setDoNotTouch 1
   }
 }
-puts "tile cfg_ and reset pins with their last stage moved level: $moved"
+puts "tile cfg_ and reset pins with their last stage moved level: $moved, drivers set to drive 4: $config_drivers"
 
 # LONG NETS
 # A net that spans more than a channel crosses a tile, where only M6 and M7 are
