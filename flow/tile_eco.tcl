@@ -114,6 +114,51 @@ foreach inst [$block getInsts] {
   dict set placed_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# SMALLER HOLD BUFFERS ON THE PORT INPUTS
+# A chain whose next buffer holds more than its spare keeps it whole, and the
+# port then keeps up to 15 ps more FF hold slack than trim_margin. Each buffer
+# left in a chain, nearest the register first, takes the least SLVT buffer
+# (BUFx2, 17.9 ps at SS and 11.0 ps at FF against 24.8 and 15.4 ps for BUFx4
+# at 0.8 fF in the kit's tables) where every hold path through it then keeps
+# trim_margin at FF and SS. The resized cells count as changed below: they are
+# legalized and their nets routed again.
+set least_buffer BUFx2_ASAP7_75t_SL
+proc hold_through {pin corner} {
+  set path [find_timing_paths -through $pin -path_delay min -corner $corner]
+  if {$path eq ""} {
+    return 1e9
+  }
+  get_property $path slack
+}
+set resized 0
+foreach port [get_ports {yp_in_* ym_in_* lcl_in_* lcl_out_ready}] {
+  set fast [find_timing_paths -from $port -path_delay min -corner FF]
+  if {$fast eq ""} {
+    continue
+  }
+  foreach inst [lreverse [dict keys [stage_delays $fast]]] {
+    set cell [chain_buffer $inst]
+    if {$cell eq "NULL"} {
+      break
+    }
+    set master [[$cell getMaster] getName]
+    if {$master eq $least_buffer} {
+      continue
+    }
+    set held [$cell isDoNotTouch]
+    $cell setDoNotTouch 0
+    replace_cell $inst $least_buffer
+    set output [get_pins $inst/Y]
+    if {[hold_through $output FF] < $trim_margin || [hold_through $output SS] < $trim_margin} {
+      replace_cell $inst $master
+    } else {
+      incr resized
+    }
+    $cell setDoNotTouch $held
+  }
+}
+puts "eco: $resized hold buffers made the least SLVT buffer"
+
 # REPAIR
 # Setup first, so that the hold buffers that follow are not sized away. Cells
 # that the repair did not touch are locked while the new ones are legalized,
@@ -220,7 +265,8 @@ foreach scene {SS FF} {
     [worst_slack -max -corner $scene] [total_negative_slack -max -corner $scene] \
     [worst_slack -min -corner $scene] [total_negative_slack -min -corner $scene]]
 }
-lappend summary "hold buffers taken out of port input chains $trimmed" "new or changed cells $changed_cells" "nets routed again [dict size $touched]" \
+lappend summary "hold buffers taken out of port input chains $trimmed" "hold buffers made the least SLVT buffer $resized" \
+  "new or changed cells $changed_cells" "nets routed again [dict size $touched]" \
   "router DRC violations $drc_count" "antenna violations $antenna_count"
 set report [open $build/final_summary.txt w]
 puts $report [join $summary \n]
