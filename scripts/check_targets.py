@@ -42,7 +42,7 @@ for corner in ("SS", "FF"):
 # row reads the same port at its worst tile (plan, section Clock insertion and
 # port windows).
 PORT_OFFSET_MARGIN = 3.0
-for group in ("Y inputs", "Y credit inputs", "local inputs", "Y outputs", "local outputs"):
+for group in ("Y inputs", "Y credit inputs", "local inputs", "config and reset inputs", "Y outputs", "local outputs"):
     tag = group.lower().replace(" ", "_")
     for check, corner in (("setup", "SS"), ("hold", "FF")):
         TARGETS.append((f"tile's {check} slack at {corner} less the row's, {group}", f"port_offset_{check}_{tag}",

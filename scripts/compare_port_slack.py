@@ -7,7 +7,8 @@ import sys
 # The row's ports carry the tile's index before the bit (yp_in_flit_4[74]) or
 # at the end (yp_in_valid_4); the tile's port is the name without it.
 ROW_PORT = re.compile(r"^(\w+?)_(\d)(\[\d+\])?$")
-GROUPS = [("Y credit inputs", "input", re.compile(r"^y[pm]_in_credit")),
+GROUPS = [("config and reset inputs", "input", re.compile(r"^(cfg_|noc_rst_n)")),
+          ("Y credit inputs", "input", re.compile(r"^y[pm]_in_credit")),
           ("Y inputs", "input", re.compile(r"^y[pm]_in_")),
           ("local inputs", "input", re.compile(r"^lcl_")),
           ("Y outputs", "output", re.compile(r"^y[pm]_out_")),
@@ -40,8 +41,8 @@ def main():
     parser.add_argument("--table", type=pathlib.Path, required=True, help="figures for check_targets.py")
     args = parser.parse_args()
 
-    lines = ["Tile's slack less the row's (worst of the eight tiles) at the Y and local ports, ps",
-             f"{'ports':<18} {'count':>5} {'setup SS max':>13} {'setup SS min':>13} {'hold FF max':>12} {'hold FF min':>12}"]
+    lines = ["Tile's slack less the row's (worst of the eight tiles) at the Y, local, configuration and reset ports, ps",
+             f"{'ports':<24} {'count':>5} {'setup SS max':>13} {'setup SS min':>13} {'hold FF max':>12} {'hold FF min':>12}"]
     figures = []
     over = {"setup": [], "hold": []}
     for check, corner in (("setup", "ss"), ("hold", "ff")):
@@ -62,7 +63,7 @@ def main():
             sys.exit(f"no ports in the group {label}")
         setup = [over["setup"][key] for key in keys]
         hold = [over["hold"][key] for key in keys]
-        lines.append(f"{label:<18} {len(keys):>5} {max(setup):>13.1f} {min(setup):>13.1f} {max(hold):>12.1f} {min(hold):>12.1f}")
+        lines.append(f"{label:<24} {len(keys):>5} {max(setup):>13.1f} {min(setup):>13.1f} {max(hold):>12.1f} {min(hold):>12.1f}")
         tag = label.lower().replace(" ", "_")
         figures += [(f"port_offset_setup_{tag}", max(setup)), (f"port_offset_hold_{tag}", max(hold))]
     args.out.write_text("\n".join(lines) + "\n")

@@ -41,6 +41,36 @@ foreach direction {input output} names [list $input_names $output_names] {
     lappend lines [format "%s\t%s\t%.2f" $direction [get_full_name $port] [get_property $path slack]]
   }
 }
+
+# SLACK AT THE CONFIGURATION AND RESET INPUTS
+# At the row these come from its own registers (the configuration pipeline and
+# the slot resets), so they are read at each tile's pin, named as a row port
+# would be: the tile's index after the name, before the bit.
+set config_names {cfg_* noc_rst_n}
+if {$level eq "tile"} {
+  foreach port [get_ports $config_names] {
+    set path [find_timing_paths -from $port -path_delay $side]
+    if {$path eq ""} {
+      error "port slack: no $side path at [get_full_name $port]"
+    }
+    lappend lines [format "input\t%s\t%.2f" [get_full_name $port] [get_property $path slack]]
+  }
+} else {
+  foreach tile [tiles] {
+    set index [string index [$tile getName] end]
+    foreach name $config_names {
+      foreach pin [get_pins [$tile getName]/$name] {
+        set path [find_timing_paths -to $pin -path_delay $side]
+        if {$path eq ""} {
+          error "port slack: no $side path at [get_full_name $pin]"
+        }
+        set port [file tail [get_full_name $pin]]
+        regexp {^([^\[]+)(\[\d+\])?$} $port -> base bit
+        lappend lines [format "input\t%s_%s%s\t%.2f" $base $index $bit [get_property $path slack]]
+      }
+    }
+  }
+}
 if {[llength $lines] < 800} {
   error "port slack: only [llength $lines] ports timed"
 }
