@@ -22,12 +22,14 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival noc_clk]
 
 # Y and local ports face row ports whose budgets count from R, the mean clock
-# arrival at the row's registers, which the row balances to the tile interiors:
-# R = T + L, with T the row's tree at our clock pin and L this tile's own mean
-# insertion. The row times an input from R late to the tile pin early for
-# setup, and the other way round for hold, with nothing shared, and adds its
-# wire from the row pin to ours (w). Here the same path counts from our own
-# reference register, 1.05 L late and 0.95 L early, so L drops out:
+# arrival at the row's registers. The row balances its registers to the mean
+# of the tile interiors, each tile's pin plus this tile's mean register arrival
+# L behind its clock pin at the slew that the row gives there (the tile flow
+# writes L against that slew with its timing views), so R = T + L, with T the
+# row's tree at our clock pin. The row times an input from R late to the tile
+# pin early for setup, and the other way round for hold, with nothing shared,
+# and adds its wire from the row pin to ours (w). Here the same path counts
+# from our own reference register, 1.05 L late and 0.95 L early, so L drops out:
 #
 #   input late  = budget + w(SS) + 1.05 (T + L) - 0.95 T - 1.05 L = budget + w + 0.10 T(SS)
 #   input early =      0 + w(FF) + 0.95 (T + L) - 1.05 T - 0.95 L =      w - 0.10 T(FF)
@@ -39,11 +41,12 @@ set outside [at_mean_arrival noc_clk]
 # row's tree as built, on sign-off's extraction (figures-row at SS and FF); the
 # own checks fail when the built tree leaves them by more than 10 ps (mean) or
 # 4 ps (spread). The wire is 20 ps at SS with the row's port buffer and 5 ps at
-# FF without it.
-set tile_pin_latency_ss 594
-set tile_pin_latency_ff 470
+# FF without it. Since L drops out, a new build of this tile moves none of
+# these terms.
+set tile_pin_latency_ss 614
+set tile_pin_latency_ff 488
 set tile_pin_spread_ss 6
-set tile_pin_spread_ff 8
+set tile_pin_spread_ff 10
 set port_wire_ss 20
 set port_wire_ff 5
 set ocv_share 0.10             ;# 1.05 late less 0.95 early
@@ -52,19 +55,23 @@ set row_ocv_early [expr {$port_wire_ff - $ocv_share * $tile_pin_latency_ff - $ti
 set y_late [expr {390 + $row_ocv_late}]
 set local_late [expr {285 + $row_ocv_late}]
 
-# The row as built reads its inputs into us about 25 ps later at SS than the
-# terms above give, and the Y credits about 30 ps later: the late edges of its
-# tree are slower than the early ones, so its OCV comes to about 12% of T. At
-# FF it reads them 3 ps later than the terms give, and its outputs from us 33
-# ps earlier at SS and 12 ps later at FF. The offsets are these differences,
-# less up to 3 ps, between our slack and the row's worst tile at each Y and
-# local port on the final parasitics (make port-windows), and the own checks
-# fail when we read a port more than 3 ps better than the row does.
-set row_late_offset 26
-set row_early_offset -2
-set credit_late_offset 31
-set output_late_offset -28
-set output_early_offset -2
+# The offsets are what the model leaves out: the row's reading of each port
+# at its worst tile against ours, on the final parasitics of both levels (make
+# port-windows). From one build of this tile to the next the row's placement,
+# its tree and its reference register move, and with them its reading: over
+# five builds of both levels under the balance above it moved by 4 ps on the Y
+# and local inputs (6 ps for hold at FF), 13 ps on the Y credits, 16 ps on the
+# configuration inputs and 13 ps on the outputs. Each window is the row's
+# extreme reading over those builds, to within 3 ps, so that we read no port
+# more than 3 ps better than the row does; the own checks fail when we do.
+# Against the terms above, the row reads our Y and local inputs up to 10 ps
+# later at SS (the Y credits 18.5 ps) and 5.5 ps earlier at FF, allows our
+# outputs 12 ps less at SS and wants them held 16 ps less at FF.
+set row_late_offset 10
+set row_early_offset 5.5
+set credit_late_offset 18.5
+set output_late_offset -12
+set output_early_offset -16
 set input_late [expr {$y_late + $row_late_offset}]
 set credit_late [expr {$y_late + $credit_late_offset}]
 set local_input_late [expr {$local_late + $row_late_offset}]
@@ -118,10 +125,12 @@ set_input_delay {*}$outside -min $input_early $local_inputs
 set_output_delay {*}$outside -max $local_output_late $local_outputs
 set_output_delay {*}$outside -min $output_early $local_outputs
 
-# Configuration and reset come from the last cfg_pipe stage beside the west
-# edge, timed like an X link input.
+# Configuration and reset come from the row's cfg_pipe stages, one for each
+# pair of tiles, through a cell of drive 4 level with the pin. Their late bound
+# is the row's latest reading of them over the same builds, to within 3 ps.
+set config_late 166
 set config_inputs [get_ports {cfg_* noc_rst_n scan_en}]
-set_input_delay {*}$outside -max 80 $config_inputs
+set_input_delay {*}$outside -max $config_late $config_inputs
 set_input_delay {*}$outside -min $row_register_hold $config_inputs
 
 # Scan. A chain runs from the west edge of one tile to the west edge of the

@@ -27,37 +27,38 @@ reason = "the scan flops are swapped in after the floorplan and stitched after g
 # Port budgets of the tile, from the row's budgets and its channel registers
 # (constraints/noc_tile.func.sdc gives the reasons).
 # Ports that face the row's ports carry the row's OCV on its tree down to the
-# tile pin (the constraints derive it): 82 ps more at SS than the row's budget,
-# and 46 ps early at FF. On top, each takes the row's reading as built: inputs
-# 26 ps later (Y credits 31 ps) and 2 ps less early, outputs 28 ps less late
-# and 2 ps less early. Inputs from the row's registers may come 15 ps early.
+# tile pin (the constraints derive it): 84.4 ps more at SS than the row's
+# budget, and 48.8 ps early at FF. On top, each takes the row's reading as
+# built: inputs 10 ps later (Y credits 18.5 ps) and 5.5 ps more early, outputs
+# 12 ps less late and 16 ps less early. Inputs from the row's registers may
+# come 15 ps early.
 [[timing.port]]
 name = "yp_in_credit*"
 modes = ["func"]
-input_ns = [-0.044, 0.503]
+input_ns = [-0.054, 0.492]
 
 [[timing.port]]
 name = "ym_in_credit*"
 modes = ["func"]
-input_ns = [-0.044, 0.503]
+input_ns = [-0.054, 0.492]
 
 [[timing.port]]
 name = "yp_*"
 modes = ["func"]
-input_ns = [-0.044, 0.498]
-output_ns = [-0.044, 0.444]
+input_ns = [-0.054, 0.484]
+output_ns = [-0.032, 0.462]
 
 [[timing.port]]
 name = "ym_*"
 modes = ["func"]
-input_ns = [-0.044, 0.498]
-output_ns = [-0.044, 0.444]
+input_ns = [-0.054, 0.484]
+output_ns = [-0.032, 0.462]
 
 [[timing.port]]
 name = "lcl_*"
 modes = ["func"]
-input_ns = [-0.044, 0.393]
-output_ns = [-0.044, 0.339]
+input_ns = [-0.054, 0.379]
+output_ns = [-0.032, 0.357]
 
 # X credits cross the neighbouring tile from the link's credit register.
 [[timing.port]]
@@ -69,6 +70,18 @@ input_ns = [0.0, 0.480]
 name = "east_in_credit*"
 modes = ["func"]
 input_ns = [0.0, 0.480]
+
+# Configuration and reset come from the row's cfg_pipe stages, as the row
+# reads them at its worst tile.
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [-0.015, 0.166]
+
+[[timing.port]]
+name = "noc_rst_n"
+modes = ["func"]
+input_ns = [-0.015, 0.166]
 
 [[timing.port]]
 name = "scan_*"
