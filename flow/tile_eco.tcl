@@ -175,6 +175,45 @@ with_slvt_buffers {
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations   ;# hold first, as in the tree stage
 }
 
+# PORT BUFFERS
+# Every input port must drive buffers alone (sign-off's port buffer check). The
+# placement's setup repair can hang logic on a port's net beside its input
+# buffer: on the tile of b86daf5 cfg_y[2] drove an OR2 directly. Such loads
+# move behind a buffer of their own, placed at the pin and legalized below,
+# after the repairs, so that they change no other path.
+set port_buffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "scan_en"} {
+    continue    ;# scan_en is constant in both modes and has its own tree
+  }
+  set logic {}
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend logic $iterm
+    }
+  }
+  if {![llength $logic]} {
+    continue
+  }
+  set index [llength $port_buffered]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] port_logic_buffer_$index]
+  set behind [odb::dbNet_create $block port_logic_buffer_${index}_net]
+  set pin [$bterm getBBox]
+  $buffer setLocation [expr {min(max([$pin xCenter], [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax] - 1000)}] \
+    [expr {min(max([$pin yCenter], [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax] - 1000)}]
+  $buffer setPlacementStatus PLACED
+  foreach iterm $logic {
+    $iterm disconnect
+    $iterm connect $behind
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $behind
+  lappend port_buffered [$bterm getName]
+}
+global_connect
+puts "eco: [llength $port_buffered] input ports given a buffer for the logic on their net: $port_buffered"
+
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -266,6 +305,7 @@ foreach scene {SS FF} {
     [worst_slack -min -corner $scene] [total_negative_slack -min -corner $scene]]
 }
 lappend summary "hold buffers taken out of port input chains $trimmed" "hold buffers made the least SLVT buffer $resized" \
+  "input ports given a buffer for their logic [llength $port_buffered]" \
   "new or changed cells $changed_cells" "nets routed again [dict size $touched]" \
   "router DRC violations $drc_count" "antenna violations $antenna_count"
 set report [open $build/final_summary.txt w]

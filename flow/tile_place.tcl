@@ -16,10 +16,7 @@ release_cells $port_registers
 buffer_ports -inputs -outputs
 
 # Setup repair would otherwise turn some input buffers into inverters, which
-# leaves the port without a buffer, and put buffers of its own on the port's
-# net beside the input buffer, which left a configuration input driving an OR2
-# directly on the tile of b86daf5 (sign-off's port buffer check). The input
-# buffer and the port's net are kept; the outputs stay free for sizing.
+# leaves the port without a buffer. The outputs stay free for sizing.
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
   set loads [$net getITerms]
@@ -27,7 +24,6 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     set inst [[lindex $loads 0] getInst]
     if {[string match BUF* [[$inst getMaster] getName]]} {
       $inst setDoNotTouch 1
-      $net setDoNotTouch 1
     }
   }
 }
