@@ -138,7 +138,7 @@ channels. ``hclk`` clocks only the west end region. In ``shift`` both clocks
 run at 10 ns.
 
 The insertion delays of the final row, on sign-off's extraction, nominal
-(``make figures-row`` and the row's figures at FF in the run of release 1.4):
+(``make figures-row`` and the row's figures at FF in the run of release 1.5):
 
 .. list-table::
    :header-rows: 1
@@ -147,22 +147,26 @@ The insertion delays of the final row, on sign-off's extraction, nominal
      - SS
      - FF
    * - tile clock pins
-     - 611.8 ps (609.7 to 615.3)
-     - 485.5 ps (479.7 to 492.8)
-   * - tile registers, through the tile's own tree
-     - 611.8 + 175.4 ps
-     - 485.5 + 121.8 ps
+     - 603.8 ps (601.9 to 606.3)
+     - 480.9 ps (477.1 to 482.6)
+   * - tile registers, through the tile's mean insertion
+     - 603.8 + 169.3 ps
+     - 480.9 + 113.8 ps
    * - row registers
-     - 787.5 ps (770.9 to 807.0)
-     - 598.9 ps (581.7 to 618.3)
+     - 775.7 ps (764.1 to 794.5)
+     - 591.5 ps (576.2 to 610.7)
    * - mean of all registers (T)
-     - 787.4 ps
-     - 603.1 ps
+     - 774.4 ps
+     - 593.1 ps
 
-The tile's own tree is the ``max_clock_tree_path`` of its view at a 20 ps
-edge, which the row balances its registers on.
+The tile registers' figure is the tile's mean register arrival behind its
+clock pin at the slew that the row gives there, which the tile flow writes
+against the pin's slew with its timing views (``noc_tile_insertion_SS.tsv``
+and ``_FF.tsv``); the row balances its registers on it. A new build of the
+tile moves the row's registers with it, and the tile's port windows count
+from the same mean.
 
-``hclk`` reaches its registers in 44.7 to 65.3 ps at SS with OCV applied (the
+``hclk`` reaches its registers in 44.7 to 61.6 ps at SS with OCV applied (the
 row's final clock latency report). The row's Liberty views (section Views)
 fold the insertion into their clock-to-output and setup arcs. The chip must balance
 ``noc_clk`` of all eight rows to one another at their mean register arrival,
@@ -374,8 +378,8 @@ the SPEF, or when an SDC names an object that is not there.
 Open and unchecked
 ------------------
 
-The design is not signed off. The views as delivered are those of release 1.4
-(commit 9d70f36; run record Release 1.4), and these items of the sign-off open list
+The design is not signed off. The views as delivered are those of release 1.5
+(commit 622bd67; run record Release 1.5), and these items of the sign-off open list
 are open on them, with that run's figures:
 
 .. list-table::
@@ -384,28 +388,28 @@ are open on them, with that run's figures:
    * - item
      - figure
    * - ``noc_tile:slack:setup/func/*``, ``noc_row:levels:noc_tile``
-     - tile setup -23.0 ps at SS, Y inputs into their port registers
+     - tile setup -24.3 ps at SS, Y credit and Y inputs into their registers
    * - ``noc_row:slack:setup/func/*``
-     - row setup -9.2 ps at SS, Y inputs into the tiles
-   * - ``noc_row:slack:hold/*``
-     - row hold -5.7 ps at FF, Y inputs of tile 0; +2.7 ps at TT
+     - row setup -19.6 ps at SS, Y inputs into the tiles
    * - ``tile_windows``
-     - the row's tree at the tile pins 17.8 ps (SS) and 15.5 ps (FF) later
-       than the tile's constraints take; the tile reads its Y and local inputs
-       up to 11.7 ps better for hold than the row
+     - the row's tree at the tile pins 10.2 ps (SS) earlier than the tile's
+       constraints take, 0.2 ps over the own check; the port-window check
+       passes
    * - ``flat_timing``
-     - flat setup -7.4 ps at SS, hold -7.7 ps at FF
+     - flat setup -20.1 ps at SS; hold met (+5.5 ps at FF)
    * - ``row_clock``
-     - insertion 611.8 ps at the tile pins against 517 ps, T 787.4 ps against
+     - insertion 603.8 ps at the tile pins against 517 ps, T 774.4 ps against
        714 ps
    * - ``row_tree_route``
-     - 14 of the tree's 37 nets moved by the row's ECO after their own route
+     - 3 of the tree's 37 nets moved by the row's ECO after their own route
    * - ``tile_clock``
-     - tile mean insertion 198.7 ps at SS against 197 ps
+     - tile mean insertion 203.2 ps at SS against 197 ps
    * - ``tile_utilization``
-     - 54.6% against 62%
+     - 54.8% against 62%
    * - ``row_outline``
      - 21.1:1 against about 24:1
+
+Hold is met at every corner of both levels and of flat timing.
 
 Beyond the list:
 

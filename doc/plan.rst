@@ -889,8 +889,10 @@ The tile's own port budgets are derived from the row and are not locked.
        OCV, as the row reads them (section Clock insertion and port windows)
      - the tile's north and south pins face the row pins
    * - ``cfg_``, ``noc_rst_n``
-     - registered
-     - the last ``cfg_pipe`` stage sits beside the tile's west edge
+     - arrive up to 166 ps after the clock edge
+     - a ``cfg_pipe`` stage serves two tiles through a cell of drive 4 level
+       with each pin, so the farther tile's inputs cross a channel; the
+       bound is the row's reading (section Clock insertion and port windows)
 
 An X credit input ends at the credit register of its output unit, and a Y
 flit input at its port register. The X output path from the SA grant register
@@ -1061,24 +1063,34 @@ setup at sign-off (+8.1 ps), but its static drop rose over 0.3% and the row did
 not route on it (run record Tile hold padding of SLVT buffers). Under the IR
 share of 0.45% the tile pads in SLVT alone again.
 
-The model is not what the row reads. Its late edges are slower than its early
-ones, so the late arrival at a node of its tree stands about 6% over the mean
-and the early one 6% under it, and OCV takes about 12% of T, not 10%. Its
-registers must also meet the tile interiors at FF as well as at SS, which the
-row's taps do only when they are built of the same SLVT cells as the tile's
-tree. The tile's constraints therefore take offsets on top of the model,
-measured on the built row by ``make port-windows``: the tile alone and the row
-at its worst tile are timed at every Y and local port, setup at SS and hold at
-FF, on their final parasitics, and the own checks fail when the tile reads any
-port more than 3 ps better than the row does. Flat timing of both levels reads
-hold at these inputs a few ps worse than the row does through the tile's view,
-which the offsets do not cover. With the offsets right, both levels read these
-ports alike, the hold padding is the row's, and the setup miss at SS is one
-figure, the window's deficit (run record Port windows as the row reads them).
-The offsets below were measured on an earlier build: on release 1.4 the tile
-reads its Y and local inputs 10 to 12 ps better for hold and 12 to 15 ps worse
-for setup than the row, which misses hold at FF on tile 0's Y inputs (run
-record Release 1.4).
+The row balances its register taps to the mean of the tile interiors: each
+tile's clock pin plus the tile's mean register arrival behind that pin at the
+slew that the row gives there, which the tile flow writes against the pin's
+slew with its timing views. R = T + L then holds for the tile as built, and a
+new build of the tile moves the row's registers with it: over five builds of
+both levels, whose tiles' mean insertion moved by 11 ps, the row's registers
+stood +1.8 to +6.1 ps from the tile interiors at SS and -4.8 to +0.3 ps at FF
+(run record Release 1.5). The row's tree is kept on M6 and M7 up to the tile
+pins, so that no tile's feed runs on a lower layer and reaches its pin late at
+FF alone.
+
+The model is still not what the row reads. Its late edges are slower than its
+early ones, the spread of the tile pins and of the row's registers about their
+means differs from build to build, and the row's port budgets hang on one
+reference register, whose clock path shares more of the tree with some tiles
+than with others. The tile's constraints therefore take offsets on top of the
+model, measured on the built row by ``make port-windows``: the tile alone and
+the row at its worst tile are timed at every Y, local, configuration and reset
+port, setup at SS and hold at FF, on their final parasitics, and the own checks
+fail when the tile reads any port more than 3 ps better than the row does. The
+row's reading moves from one build of the tile to the next, by 4 ps on the Y
+and local inputs (6 ps for hold), 13 ps on the Y credits, 16 ps on the
+configuration inputs and 13 ps on the outputs over the five builds, so each
+window is the row's extreme reading over them, to within 3 ps. Flat timing of
+both levels reads hold at these inputs a few ps worse than the row does
+through the tile's view, which the offsets do not cover. With the offsets
+right, both levels read these ports alike, the hold padding is the row's, and
+the setup miss at SS is one figure, the window's deficit.
 
 .. list-table:: Offsets in the tile's constraints, against the model above
    :header-rows: 1
@@ -1087,19 +1099,25 @@ record Release 1.4).
      - late at SS
      - early at FF
    * - Y flit and valid inputs, local inputs
-     - 26 ps later
-     - 2 ps less early
+     - 10 ps later
+     - 5.5 ps more early
    * - Y credit inputs
-     - 31 ps later
-     - 2 ps less early
+     - 18.5 ps later
+     - 5.5 ps more early
    * - Y and local outputs
-     - 28 ps less late
-     - 2 ps less early
+     - 12 ps less late
+     - 16 ps less early
+   * - configuration and reset inputs
+     - 166 ps after the reference register (the model's 80 ps left out the
+       row's wire from a cfg_pipe stage to the farther of its two tiles)
+     - 15 ps early, as before
 
 The tile's ECO takes hold buffers out of the Y and local input chains while the
 hold slack at FF and SS stays above 6 ps, because the padding goes in at the
 tree stage on placement estimates and held up to 19 ps more than needed once
-routed.
+routed, and makes each buffer left in a chain BUFx2 of SLVT, the buffer of
+least delay at SS, where the hold slack stays above 6 ps. The Y port registers
+are SLVT flops, whose setup time at SS is about 8 ps shorter at the same hold.
 
 The port register's own clock enters the window the same way: a register
 clocked d_SS later at SS and d_FF later at FF gains about d_SS - 2 d_FF of
@@ -1113,9 +1131,10 @@ port paths within 35.45 ps). The cells that take the clock edge at the tile
 pin are BUFx24 of SLVT like the tree's root, because the row's edge there is
 slow and RVT cells followed it twice as much as the tree, which left the row
 with hold misses. Against the mean of all registers the branch gives about 26
-ps of window on placement estimates; with it the tile reads -23.0 ps and the
-row -9.2 ps at sign-off in release 1.4, against -43.2 and -39.3 ps in release
-1.3 (run records Port register clock branch and Release 1.4).
+ps of window on placement estimates; with it, SLVT port registers and windows
+that the row reads alike, the tile reads -24.3 ps and the row -19.6 ps at
+sign-off in release 1.5 (run records Port register clock branch and Release
+1.5).
 
 Other paths
 ~~~~~~~~~~~

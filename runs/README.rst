@@ -420,3 +420,19 @@ Runs
      - n/a
      - 0
      - the tile view's latest register 20 ps later, and the row's reading with it; not kept
+   * - noc_tile and noc_row, working builds W1, W2 and A to G: the row balanced on the tile's mean insertion, the tree on M6 and M7, the tile's windows from the row (:doc:`release_1_5`)
+     - both levels to GDS (F: row to its detailed route), sign-off's slack check of the tile, port windows
+     - tile -18.4 to -37.3 (sign-off), row -3.5 to -209.3 (flow)
+     - n/a
+     - tile +2.0 to +5.5 at FF (sign-off); row -13.3 to +14.4 at FF (flow)
+     - 0
+     - 0 (F: 67,216)
+     - the row's reading of the tile's ports moved by 4 to 16 ps from one build to the next; none is a release
+   * - noc_tile and noc_row, release 1.5: make signoff on a clean checkout of 622bd67 (:doc:`release_1_5`)
+     - every level to GDS, both whole sign-off runs, hand-off, netlist runs, flat timing, own checks
+     - tile -24.3, row -19.6 (sign-off); flat -20.1
+     - tile -2.69 ns, row -9.82 ns (sign-off)
+     - tile +4.6 at FF; row +8.3 at FF, +14.6 at TT, +20.2 at SS (sign-off); flat +5.5 at FF
+     - 0
+     - 0
+     - port-window check passes at every group; T 774.4 ps at SS; SIGNOFF OPEN at both levels; own checks 32 of 40, tile SLVT 31.69%
