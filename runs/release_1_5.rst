@@ -63,7 +63,7 @@ slews of 0 to 200 ps with each corner's view (``noc_tile_insertion_SS.tsv``
 and ``_FF.tsv``), and the row's tree stage, its ECO and its figures read it at
 each tile pin's own slew. The tile's windows count from the same mean, so the
 tile's insertion drops out of the boundary (plan, section Clock insertion and
-port windows): over the five builds below, whose tiles' mean insertion at the
+port windows): over builds A to E below, whose tiles' mean insertion at the
 pins' slews ranged from 169.3 to 179.9 ps at SS, the row's registers stood
 +1.8 to +6.1 ps from the tile interiors at SS and -4.8 to +0.3 ps at FF. The
 tree stays on M6 and M7, the configuration pins have drive-4 drivers, and the
@@ -73,7 +73,8 @@ extreme reading over the builds, to within 3 ps.
 Working builds
 --------------
 
-Each working build rebuilt both levels from the RTL in the working tree, then
+Each working build rebuilt both levels from the RTL in the working tree (W2
+the row alone, on W1's tile), then
 ``make port-windows figures-row`` and the row's FF figures; the tile's slack is
 sign-off's (``signoff run signoff/noc_tile.toml --only slack``), the row's the
 ECO's on the flow's extraction. None is a release.
