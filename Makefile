@@ -25,9 +25,9 @@ $(TILE)/stamp.synth: FORCE
 $(TILE)/synth.v: $(TILE)/stamp.synth
 	$(call synthesize,noc_tile,$(TILE),constraints/noc_tile.func.sdc)
 
-# The row takes the tile as a black box, timed by the slow view of the routed
-# tile.
-ROW_TILE_LIB := $(TILE)/noc_tile_SS.lib
+# The row takes the tile as a black box, timed by the slow view that its layout
+# is made on (views/noc_tile/README.rst).
+ROW_TILE_LIB := views/noc_tile/noc_tile_SS.lib
 
 $(ROW)/stamp.synth: $(ROW_TILE_LIB) FORCE
 	@flow/stamp.sh $@ $(RTL) $(SYNTH_SCRIPT) flow/kit.tcl constraints/noc_row.func.sdc $(ROW_TILE_LIB) "$(TOOL_VERSIONS)"

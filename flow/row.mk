@@ -2,8 +2,14 @@
 
 # ROW LAYOUT THROUGH PLACEMENT
 # One session a stage, each from the checkpoint of the one before, rerun when the
-# content of its inputs changes. The tile enters as its abstract and slow view.
-ROW_TILE_VIEWS := $(TILE)/noc_tile.lef $(TILE)/noc_tile_SS.lib $(TILE)/noc_tile_insertion_SS.tsv
+# content of its inputs changes. The tile enters as its abstract and mean
+# insertion as built, and as the timing views that the row's layout was made on
+# (ROW_TILE_LIBS, views/noc_tile/README.rst), which keep the row's draw when
+# only the tile's timing changes. Sign-off and the other readings of the row
+# take the tile's own views.
+ROW_TILE_LIBS := views/noc_tile
+ROW_TILE_VIEWS := $(TILE)/noc_tile.lef $(ROW_TILE_LIBS)/noc_tile_SS.lib $(ROW_TILE_LIBS)/noc_tile_FF.lib \
+  $(TILE)/noc_tile_insertion_SS.tsv $(TILE)/noc_tile_insertion_FF.tsv
 ROW_COMMON := flow/load.tcl flow/extract.tcl flow/kit.tcl flow/tile_config.tcl flow/row_setup.tcl \
   constraints/noc_row.func.sdc $(ROW_TILE_VIEWS) $(wildcard $(FLOW_HOOKS)/row_*.tcl) "$(TOOL_VERSIONS)"
 
@@ -13,7 +19,7 @@ $(ROW)/stamp.row_$(1): $(ROW)/$(2) $(ROW_TILE_VIEWS) $(4) FORCE
 	@flow/stamp.sh $$@ $(ROW)/$(2) flow/row_$(1).tcl $(ROW_COMMON) $(4)
 
 $(ROW)/$(3): $(ROW)/stamp.row_$(1)
-	FLOW_TILE=$(TILE) $$(call layout,$(ROW),flow/row_$(1).tcl,$(ROW)/$(1).log)
+	FLOW_TILE=$(TILE) FLOW_TILE_LIBS=$(ROW_TILE_LIBS) $$(call layout,$(ROW),flow/row_$(1).tcl,$(ROW)/$(1).log)
 endef
 
 $(eval $(call row_stage,floorplan,synth.v,floorplan.odb))
@@ -62,9 +68,14 @@ $(ROW)/noc_row.gds: $(ROW)/stamp.row_gds
 	klayout -zz -r flow/row_gds.py -rd def=$(ROW)/final.def -rd tile_lef=$(TILE)/noc_tile.lef \
 	  -rd tile_gds=$(TILE)/noc_tile.gds -rd gds=$@ 2>&1 | tee $(ROW)/gds.log
 
+# The timing views that the layout stages read must show the tile's interface
+# as built (scripts/check_tile_libs.py).
+$(ROW)/tile_libs_%.txt: $(ROW_TILE_LIBS)/noc_tile_%.lib $(TILE)/noc_tile_%.lib scripts/check_tile_libs.py
+	scripts/check_tile_libs.py $(ROW_TILE_LIBS)/noc_tile_$*.lib $(TILE)/noc_tile_$*.lib --out $@
+
 # The row's sign-off reads every corner's view of the tile, not only the two that
 # the layout stages read.
-gds-row: $(ROW)/noc_row.gds $(TILE_VIEWS)
+gds-row: $(ROW)/noc_row.gds $(TILE_VIEWS) $(ROW)/tile_libs_SS.txt $(ROW)/tile_libs_FF.txt
 
 # The routed row for the README, cells and tiles only.
 picture-row: $(ROW)/final.def

@@ -1,10 +1,15 @@
 source flow/load.tcl
 
 # TILE VIEWS
+# The abstract and the mean insertion come from the tile as built. The timing
+# views come from FLOW_TILE_LIBS where it is set: the row's layout stages take
+# the views that its layout was made on (views/noc_tile/README.rst), and every
+# other reading takes the tile's own.
 set tile_views [expr {[info exists ::env(FLOW_TILE)] ? $::env(FLOW_TILE) : "build/noc_tile"}]
+set tile_libs [expr {[info exists ::env(FLOW_TILE_LIBS)] ? $::env(FLOW_TILE_LIBS) : $tile_views}]
 read_lef $tile_views/noc_tile.lef
-if {[file exists $tile_views/noc_tile_$corner.lib]} {
-  read_liberty $tile_views/noc_tile_$corner.lib
+if {[file exists $tile_libs/noc_tile_$corner.lib]} {
+  read_liberty $tile_libs/noc_tile_$corner.lib
 } else {
   puts "WARNING: no $corner timing view of noc_tile; paths through the tiles are not timed"
 }
@@ -277,9 +282,9 @@ proc load_fast_corner {} {
   foreach lib $::kit_libs(FF) {
     read_liberty $lib
   }
-  read_liberty $::tile_views/noc_tile_FF.lib
-  define_scene SS -liberty [concat $::kit_libs(SS) [list $::tile_views/noc_tile_SS.lib]]
-  define_scene FF -liberty [concat $::kit_libs(FF) [list $::tile_views/noc_tile_FF.lib]]
+  read_liberty $::tile_libs/noc_tile_FF.lib
+  define_scene SS -liberty [concat $::kit_libs(SS) [list $::tile_libs/noc_tile_SS.lib]]
+  define_scene FF -liberty [concat $::kit_libs(FF) [list $::tile_libs/noc_tile_FF.lib]]
 }
 
 # STAGE FIGURES
