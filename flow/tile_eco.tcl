@@ -25,15 +25,63 @@ set_global_routing_layer_adjustment $signal_layers 0.25
 set before [list [worst_slack -max -corner SS] [total_negative_slack -max -corner SS] \
   [worst_slack -min -corner SS] [worst_slack -min -corner FF]]
 
+set block [ord::get_db_block]
+
+# CELLS BEFORE REPAIR
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# REPAIR
+# Setup first, so that the hold buffers that follow are not sized away. Cells
+# that the repair did not touch are locked while the new ones are legalized,
+# which keeps the routed neighbourhood as it is.
+set setup_margin 10             ;# sign-off's extraction read the routed tile 6 ps worse than the flow's
+set hold_margin 3.0            ;# the tile's hold at sign-off read 0.5 ps above this stage's, flat timing read the tile's ports 5 ps above it
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]     ;# scan_en tree slew, as at placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+set clock_cells [hold_clock_cells]
+with_slvt_buffers {
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations   ;# hold first, as in the tree stage
+}
+
 # HOLD PADDING ON THE PORT INPUTS
 # The padding in front of the Y and local port registers goes in at the tree
 # stage on placement estimates, and routed it held up to 19 ps more than the FF
-# hold check needs, which costs about 1.8 times as much setup at SS. Hold
-# buffers come out of each chain, nearest the register first, while the FF and
-# SS hold slack stay above trim_margin, which is above the repair's margin so
-# that the repair below puts none back.
-set block [ord::get_db_block]
-set trim_margin 6.0
+# hold check needs, which costs about 1.8 times as much setup at SS. Here each
+# chain of hold buffers on a port's paths (buffers in series, from the register
+# back to the first cell with other loads) loses buffers, nearest the register
+# first, and the buffers left are sized, so that the paths through the chain
+# hold just above trim_margin at FF and SS. Two chains of each port are taken:
+# the one on its worst hold path and the one on its worst setup path, which
+# differ where the port feeds several registers (lcl_in_valid held 17 ps at FF
+# on its hold path and more on its setup path to in_ready).
+#
+# This comes after the repair, whose margin is below trim_margin: before it,
+# the setup repair took the sized buffers down and the hold repair put whole
+# buffers back, which left the Y inputs as padded as before. A buffer may come
+# out where that leaves its paths below trim_margin, as long as the buffers
+# left in the chain can take the difference back by their size. Removal alone
+# left each port up to one buffer's delay (about 11 ps at FF) above the margin:
+# on the tile of release 1.5 the Y inputs worst at SS held 9 to 11 ps at FF
+# against a margin of 6.
+set trim_margin 3.5
+# SLVT buffer delays at 0.8 fF and 10 ps input slew in the kit's tables, FF
+# and SS, ps. The ladder takes a buffer up by its delay to BUFx4, the slowest.
+set buffer_delays {
+  BUFx6f_ASAP7_75t_SL {8.9 13.7} BUFx12f_ASAP7_75t_SL {9.2 13.7} BUFx4f_ASAP7_75t_SL {9.4 14.7}
+  BUFx3_ASAP7_75t_SL {9.5 15.0} BUFx2_ASAP7_75t_SL {10.2 16.4} BUFx16f_ASAP7_75t_SL {11.0 16.4}
+  BUFx10_ASAP7_75t_SL {11.8 18.1} BUFx5_ASAP7_75t_SL {12.2 19.0} BUFx12_ASAP7_75t_SL {13.2 20.1}
+  BUFx8_ASAP7_75t_SL {13.3 20.5} BUFx24_ASAP7_75t_SL {13.9 21.0} BUFx4_ASAP7_75t_SL {14.0 22.1}
+}
+set ladder {BUFx2_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+# Faster than BUFx2 at these loads, fastest first, with the lower SS-to-FF
+# ratio of the larger drives (1.54 for BUFx6f against 1.61 for BUFx2).
+set quick_buffers {BUFx6f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
 proc stage_delays {path} {
   set delays {}
   set points [get_property $path points]
@@ -61,68 +109,22 @@ proc chain_buffer {name} {
   }
   return $inst
 }
-set trimmed 0
-set trimmed_nets {}
-foreach port [get_ports {yp_in_* ym_in_* lcl_in_* lcl_out_ready}] {
-  set fast [find_timing_paths -from $port -path_delay min -corner FF]
-  set slow [find_timing_paths -from $port -path_delay min -corner SS]
-  if {$fast eq "" || $slow eq ""} {
-    continue
+# The hold buffers in series at the register's end of a path, nearest the
+# register first.
+proc path_chain {path} {
+  set chain {}
+  foreach inst [lreverse [dict keys [stage_delays $path]]] {
+    if {[chain_buffer $inst] eq "NULL"} {
+      break
+    }
+    lappend chain $inst
   }
-  set spare_ff [expr {[get_property $fast slack] - $trim_margin}]
-  set spare_ss [expr {[get_property $slow slack] - $trim_margin}]
-  set delays_ff [stage_delays $fast]
-  set delays_ss [stage_delays $slow]
-  foreach inst [lreverse [dict keys $delays_ff]] {
-    if {![dict exists $delays_ss $inst]} {
-      break
-    }
-    set cut_ff [dict get $delays_ff $inst]
-    set cut_ss [dict get $delays_ss $inst]
-    if {$cut_ff > $spare_ff || $cut_ss > $spare_ss} {
-      break
-    }
-    set cell [chain_buffer $inst]
-    if {$cell eq "NULL"} {
-      break
-    }
-    set upstream [[$cell findITerm A] getNet]
-    set downstream [[$cell findITerm Y] getNet]
-    foreach iterm [$downstream getITerms] {
-      set load [$iterm getInst]
-      if {$load ne $cell} {
-        set held [$load isDoNotTouch]
-        $load setDoNotTouch 0
-        $iterm disconnect
-        $iterm connect $upstream
-        $load setDoNotTouch $held
-      }
-    }
-    odb::dbInst_destroy $cell
-    odb::dbNet_destroy $downstream
-    lappend trimmed_nets [$upstream getName]
-    set spare_ff [expr {$spare_ff - $cut_ff}]
-    set spare_ss [expr {$spare_ss - $cut_ss}]
-    incr trimmed
-  }
+  return $chain
 }
-puts "eco: $trimmed hold buffers taken out of the port input chains"
-
-# CELLS BEFORE REPAIR
-set placed_before [dict create]
-foreach inst [$block getInsts] {
-  dict set placed_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+# The worst path through a chain buffer at a corner, and its hold slack.
+proc hold_path {inst corner} {
+  find_timing_paths -through [get_pins $inst/Y] -path_delay min -corner $corner
 }
-
-# SMALLER HOLD BUFFERS ON THE PORT INPUTS
-# A chain whose next buffer holds more than its spare keeps it whole, and the
-# port then keeps up to 15 ps more FF hold slack than trim_margin. Each buffer
-# left in a chain, nearest the register first, takes the least SLVT buffer
-# (BUFx2, 17.9 ps at SS and 11.0 ps at FF against 24.8 and 15.4 ps for BUFx4
-# at 0.8 fF in the kit's tables) where every hold path through it then keeps
-# trim_margin at FF and SS. The resized cells count as changed below: they are
-# legalized and their nets routed again.
-set least_buffer BUFx2_ASAP7_75t_SL
 proc hold_through {pin corner} {
   set path [find_timing_paths -through $pin -path_delay min -corner $corner]
   if {$path eq ""} {
@@ -130,49 +132,156 @@ proc hold_through {pin corner} {
   }
   get_property $path slack
 }
-set resized 0
-foreach port [get_ports {yp_in_* ym_in_* lcl_in_* lcl_out_ready}] {
-  set fast [find_timing_paths -from $port -path_delay min -corner FF]
-  if {$fast eq ""} {
-    continue
-  }
-  foreach inst [lreverse [dict keys [stage_delays $fast]]] {
-    set cell [chain_buffer $inst]
-    if {$cell eq "NULL"} {
-      break
+proc chain_holds {chain margin} {
+  set inst [lindex $chain 0]
+  expr {[hold_through [get_pins $inst/Y] FF] >= $margin && [hold_through [get_pins $inst/Y] SS] >= $margin}
+}
+# What the buffers of a chain could add by their size, at FF (0) or SS (1),
+# counted at gain_share of the kit's figures.
+proc size_gain {chain side} {
+  set gain 0.0
+  set top [lindex [dict get $::buffer_delays [lindex $::ladder end]] $side]
+  foreach inst $chain {
+    set master [[[[ord::get_db_block] findInst $inst] getMaster] getName]
+    if {[dict exists $::buffer_delays $master]} {
+      set gain [expr {$gain + $::gain_share * max(0.0, $top - [lindex [dict get $::buffer_delays $master] $side])}]
     }
-    set master [[$cell getMaster] getName]
-    if {$master eq $least_buffer} {
+  }
+  return $gain
+}
+proc remove_buffer {cell} {
+  set upstream [[$cell findITerm A] getNet]
+  set downstream [[$cell findITerm Y] getNet]
+  foreach iterm [$downstream getITerms] {
+    set load [$iterm getInst]
+    if {$load ne $cell} {
+      set held [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $upstream
+      $load setDoNotTouch $held
+    }
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $downstream
+  return [$upstream getName]
+}
+proc resize_buffer {cell master} {
+  set held [$cell isDoNotTouch]
+  $cell setDoNotTouch 0
+  replace_cell [$cell getName] $master
+  $cell setDoNotTouch $held
+}
+
+set trimmed 0
+set trimmed_nets {}
+set resized 0
+set upsized 0
+# Two passes at most. A chain that its sizes did not bring back to
+# trim_margin goes through the hold repair, at its margin, and the second pass
+# takes out what that put in beyond trim_margin, without removing more than
+# the slack allows (gain_share 0). With nine tenths of the kit's figures, 8 of
+# about 400 chains fell short in the first pass on the tile of release 1.5.
+set gain_share 0.7
+set pass 0
+while 1 {
+incr pass
+set short_chains {}
+set seen {}
+foreach port [get_ports {yp_in_* ym_in_* lcl_in_* lcl_out_ready}] {
+  foreach {side corner} {min FF max SS} {
+    set path [find_timing_paths -from $port -path_delay $side -corner $corner]
+    if {$path eq ""} {
       continue
     }
-    set held [$cell isDoNotTouch]
-    $cell setDoNotTouch 0
-    replace_cell $inst $least_buffer
-    set output [get_pins $inst/Y]
-    if {[hold_through $output FF] < $trim_margin || [hold_through $output SS] < $trim_margin} {
-      replace_cell $inst $master
-    } else {
-      incr resized
+    set chain [path_chain $path]
+    if {![llength $chain] || [lindex $chain 0] in $seen} {
+      continue
     }
-    $cell setDoNotTouch $held
+    lappend seen {*}$chain
+
+    # Sizes down, nearest the register first: each buffer takes the fastest
+    # of the quick buffers with which the chain keeps trim_margin.
+    set block [ord::get_db_block]
+    foreach inst $chain {
+      set cell [$block findInst $inst]
+      set master [[$cell getMaster] getName]
+      set own [expr {[dict exists $buffer_delays $master] ? [lindex [dict get $buffer_delays $master] 0] : 1e9}]
+      foreach size $quick_buffers {
+        if {[lindex [dict get $buffer_delays $size] 0] >= $own || ![chain_holds $chain $trim_margin]} {
+          break
+        }
+        resize_buffer $cell $size
+        if {[chain_holds $chain $trim_margin]} {
+          incr resized
+          break
+        }
+        resize_buffer $cell $master
+      }
+    }
+
+    # Removal, nearest the register first, while the buffers left can make
+    # up what the paths through the chain then lack.
+    while {[llength $chain]} {
+      set inst [lindex $chain 0]
+      set fast [hold_path $inst FF]
+      set slow [hold_path $inst SS]
+      if {$fast eq "" || $slow eq ""} {
+        break
+      }
+      set spare_ff [expr {[get_property $fast slack] - $trim_margin}]
+      set spare_ss [expr {[get_property $slow slack] - $trim_margin}]
+      set cut_ff [dict get [stage_delays $fast] $inst]
+      set cut_ss [dict get [stage_delays $slow] $inst]
+      set left [lrange $chain 1 end]
+      if {$cut_ff > $spare_ff + [size_gain $left 0] || $cut_ss > $spare_ss + [size_gain $left 1]} {
+        break
+      }
+      lappend trimmed_nets [remove_buffer [chain_buffer $inst]]
+      incr trimmed
+      set chain $left
+    }
+    if {![llength $chain] || [chain_holds $chain $trim_margin]} {
+      continue
+    }
+
+    # Sizes up the ladder, nearest the register first, until the chain holds
+    # trim_margin again.
+    set held_now 0
+    foreach inst $chain {
+      set cell [$block findInst $inst]
+      set master [[$cell getMaster] getName]
+      set own [expr {[dict exists $buffer_delays $master] ? [lindex [dict get $buffer_delays $master] 0] : 0.0}]
+      foreach size $ladder {
+        if {[lindex [dict get $buffer_delays $size] 0] <= $own} {
+          continue
+        }
+        resize_buffer $cell $size
+        incr upsized
+        if {[chain_holds $chain $trim_margin]} {
+          set held_now 1
+          break
+        }
+      }
+      if {$held_now} {
+        break
+      }
+    }
+    if {!$held_now} {
+      lappend short_chains [lindex $chain 0]
+    }
   }
 }
-puts "eco: $resized hold buffers made the least SLVT buffer"
+puts "eco: pass $pass: $trimmed hold buffers taken out of the port input chains, $resized sized down, $upsized sizes taken up"
+puts "eco: pass $pass: chains left below trim_margin: [llength $short_chains] $short_chains"
 
-# REPAIR
-# Setup first, so that the hold buffers that follow are not sized away. Cells
-# that the repair did not touch are locked while the new ones are legalized,
-# which keeps the routed neighbourhood as it is.
-set setup_margin 10             ;# sign-off's extraction read the routed tile 6 ps worse than the flow's
-set hold_margin 5              ;# flat timing at the row reads tile hold 4 to 6 ps worse
-global_route -start_incremental
-unset_case_analysis [get_ports scan_en]     ;# scan_en tree slew, as at placement
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-set clock_cells [hold_clock_cells]
+if {![llength $short_chains] || $pass == 2} {
+  break
+}
 with_slvt_buffers {
-  repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations   ;# hold first, as in the tree stage
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+}
+set gain_share 0.0
 }
 
 # PORT BUFFERS
@@ -304,7 +413,8 @@ foreach scene {SS FF} {
     [worst_slack -max -corner $scene] [total_negative_slack -max -corner $scene] \
     [worst_slack -min -corner $scene] [total_negative_slack -min -corner $scene]]
 }
-lappend summary "hold buffers taken out of port input chains $trimmed" "hold buffers made the least SLVT buffer $resized" \
+lappend summary "hold buffers taken out of port input chains $trimmed" "hold buffers sized down $resized" \
+  "hold buffer sizes taken up $upsized, chains left below trim_margin [llength $short_chains]" \
   "input ports given a buffer for their logic [llength $port_buffered]" \
   "new or changed cells $changed_cells" "nets routed again [dict size $touched]" \
   "router DRC violations $drc_count" "antenna violations $antenna_count"
