@@ -138,7 +138,8 @@ channels. ``hclk`` clocks only the west end region. In ``shift`` both clocks
 run at 10 ns.
 
 The insertion delays of the final row, on sign-off's extraction, nominal
-(``make figures-row`` and the row's figures at FF in the run of release 1.5):
+(``make figures-row`` and the row's figures at FF in the run of release 1.6,
+whose row layout is release 1.5's):
 
 .. list-table::
    :header-rows: 1
@@ -378,8 +379,8 @@ the SPEF, or when an SDC names an object that is not there.
 Open and unchecked
 ------------------
 
-The design is not signed off. The views as delivered are those of release 1.5
-(commit 622bd67; run record Release 1.5), and these items of the sign-off open list
+The design is not signed off. The views as delivered are those of release 1.6
+(commit 7218bcb; run record Release 1.6), and these items of the sign-off open list
 are open on them, with that run's figures:
 
 .. list-table::
@@ -388,15 +389,15 @@ are open on them, with that run's figures:
    * - item
      - figure
    * - ``noc_tile:slack:setup/func/*``, ``noc_row:levels:noc_tile``
-     - tile setup -24.3 ps at SS, Y credit and Y inputs into their registers
+     - tile setup -20.9 ps at SS, Y credit and Y inputs into their registers
    * - ``noc_row:slack:setup/func/*``
-     - row setup -19.6 ps at SS, Y inputs into the tiles
+     - row setup -13.6 ps at SS, Y inputs into the tiles
    * - ``tile_windows``
      - the row's tree at the tile pins 10.2 ps (SS) earlier than the tile's
        constraints take, 0.2 ps over the own check; the port-window check
        passes
    * - ``flat_timing``
-     - flat setup -20.1 ps at SS; hold met (+5.5 ps at FF)
+     - flat setup -13.9 ps at SS; hold met (+5.1 ps at FF)
    * - ``row_clock``
      - insertion 603.8 ps at the tile pins against 517 ps, T 774.4 ps against
        714 ps
@@ -405,7 +406,7 @@ are open on them, with that run's figures:
    * - ``tile_clock``
      - tile mean insertion 203.2 ps at SS against 197 ps
    * - ``tile_utilization``
-     - 54.8% against 62%
+     - 54.9% against 62%
    * - ``row_outline``
      - 21.1:1 against about 24:1
 
@@ -413,6 +414,9 @@ Hold is met at every corner of both levels and of flat timing.
 
 Beyond the list:
 
+* The row's layout was made on the tile's timing views of release 1.5
+  (``views/noc_tile``); the delivered views of the row, sign-off and flat
+  timing time it with the tile as delivered.
 * The SPEF corners are not RC corners (section Views).
 * The views were read back only by the project's own read-back (section
   Views), with the same tools that wrote them, not by the chip's tools.

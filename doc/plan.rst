@@ -39,6 +39,16 @@ Levels and names
 The tile is hardened once and placed eight times, so the row is
 8 x 41,000 + 17,000 = 345,000 cells at depth 5. M8 and M9 carry power only.
 
+The row takes the tile's abstract and its mean register insertion from the
+tile as built. Its layout stages, from synthesis to the ECO, time the tiles by
+the tile's SS and FF views of release 1.5, kept in ``views/noc_tile``, and
+every reading after the layout (sign-off, the row's views, the port windows,
+flat timing) by the tile's own. A change inside the tile that keeps its
+abstract and insertion is then an ECO of the tile on the row's layout as it
+stands; before, every change of the tile's timing gave the row a new draw,
+and two of ten row builds did not close their detailed route (run record Port
+chain tuning and kept row views).
+
 * The row has two clocks, ``noc_clk`` and ``hclk``, and two active-low resets,
   ``noc_rst_n`` and ``hresetn``. The tile has one clock, ``noc_clk``, and one
   reset, ``noc_rst_n``, which the row drives already synchronized.
@@ -1112,12 +1122,20 @@ the setup miss at SS is one figure, the window's deficit.
        row's wire from a cfg_pipe stage to the farther of its two tiles)
      - 15 ps early, as before
 
-The tile's ECO takes hold buffers out of the Y and local input chains while the
-hold slack at FF and SS stays above 6 ps, because the padding goes in at the
-tree stage on placement estimates and held up to 19 ps more than needed once
-routed, and makes each buffer left in a chain BUFx2 of SLVT, the buffer of
-least delay at SS, where the hold slack stays above 6 ps. The Y port registers
-are SLVT flops, whose setup time at SS is about 8 ps shorter at the same hold.
+The tile's ECO tunes the hold buffers on the Y and local inputs after its
+repairs, because the padding goes in at the tree stage on placement estimates
+and held up to 19 ps more than needed once routed. For each input it takes
+the chain of hold buffers in series at the register's end of its worst hold
+path and of its worst setup path (they differ where the input feeds several
+registers): each buffer takes the fastest of BUFx6f, BUFx3 and BUFx2 of SLVT
+that keeps the paths through the chain at 3.5 ps of hold at FF and SS, then
+buffers come out, nearest the register first, as long as the buffers left can
+take the difference back by their size, and a chain left short is sized up
+through BUFx5 to BUFx4. The hold repair before it works to 3.0 ps. On release
+1.5's tile the inputs held 6 to 18 ps at FF against a margin of 6 ps, and
+after the tuning mostly 2 to 6 ps (run record Port chain tuning and kept row
+views). The Y port registers are SLVT flops, whose setup time at SS is about
+8 ps shorter at the same hold.
 
 The port register's own clock enters the window the same way: a register
 clocked d_SS later at SS and d_FF later at FF gains about d_SS - 2 d_FF of
@@ -1133,8 +1151,9 @@ slow and RVT cells followed it twice as much as the tree, which left the row
 with hold misses. Against the mean of all registers the branch gives about 26
 ps of window on placement estimates; with it, SLVT port registers and windows
 that the row reads alike, the tile reads -24.3 ps and the row -19.6 ps at
-sign-off in release 1.5 (run records Port register clock branch and Release
-1.5).
+sign-off in release 1.5, and with the tuned chains -20.9 ps and -13.6 ps in
+release 1.6 (run records Port register clock branch, Release 1.5 and Release
+1.6).
 
 Other paths
 ~~~~~~~~~~~

@@ -436,3 +436,27 @@ Runs
      - 0
      - 0
      - port-window check passes at every group; T 774.4 ps at SS; SIGNOFF OPEN at both levels; own checks 32 of 40, tile SLVT 31.69%
+   * - noc_tile, ECO trials a to h on release 1.5's tile placement (h: with new windows, a new tile), port input chains tuned (:doc:`port_chain_tuning`)
+     - tile through its ECO; d and g also sign-off's timing check
+     - tile -19.9 to -28.1 (flow); d -24.4, g -19.3 (sign-off)
+     - tile -79.7 ps to -2.33 ns (flow)
+     - tile -2.1 to +2.6 at FF (flow); d +2.2, g +0.4 (sign-off)
+     - n/a
+     - 0 (h: the ECO's legalization stopped at DPL-0033 first)
+     - e kept (7218bcb); f and h ended on a hold miss, g on too little hold
+   * - noc_row on build d's tile views, with release 1.5's flow (:doc:`port_chain_tuning`)
+     - row to its detailed route
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 65,000
+     - the router rested after two starts; the row's layout stages then took the kept views (a2a17dd), which rebuilt release 1.5's row byte for byte
+   * - noc_tile and noc_row, release 1.6: make signoff on a clean checkout of 7218bcb (:doc:`release_1_6`)
+     - every level to GDS, both whole sign-off runs, hand-off, netlist runs, flat timing, own checks
+     - tile -20.9, row -13.6 (sign-off); flat -13.9
+     - tile -1.49 ns, row -2.36 ns (sign-off)
+     - tile +3.0 at FF; row +6.6 at FF, +12.8 at TT, +19.5 at SS (sign-off); flat +5.1 at FF
+     - 0
+     - 0
+     - the row's layout is release 1.5's; port-window check passes at every group; SIGNOFF OPEN at both levels; own checks 32 of 40, tile SLVT 31.24%
