@@ -126,8 +126,8 @@ Known weaknesses, beyond the open list:
 * The netlist benches, scan shift and four-state runs are zero-delay.
 * The scan chains are not reordered by clock leaf, so the hold buffers on
   scan hops between leaves stay (review finding F8).
-* CI takes about 34 minutes on a machine that runs other work (34 minutes for
-  622bd67 beside the release run).
+* CI takes about 20 minutes (19 minutes for 9c1dff1 on an otherwise idle
+  machine, 34 minutes for 622bd67 beside a release run).
 
 | target | limit | measured | from |
 |---|---|---|---|
