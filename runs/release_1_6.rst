@@ -81,7 +81,11 @@ with hold met at every corner of both levels and of flat timing and the
 port-window check passing. The tile misses its earlier figure by 1.9 ps and
 flat timing by 10.2 ps. The tile's worst input, ``yp_in_credit[1]``, holds
 4.6 ps at FF behind the AND of the credit logic, whose AND2x4 drives 14.5 fF
-with a 48 ps edge; a chain margin of 2.5 ps read the tile at -19.3 ps with
+with a 48 ps edge, and its register takes its clock from the main tree
+(``clkbuf_leaf_97_noc_clk``, 879.8 ps at SS on the capture edge), 6.6 ps
+before the Y flit registers on the port register branch (886.4 ps): the
+branch counted the inverter pair that the placement's repair put after the
+AND as logic and left the credit registers out; a chain margin of 2.5 ps read the tile at -19.3 ps with
 +0.4 ps of hold at FF and was not taken (run record Port chain tuning and
 kept row views, trial g).
 
