@@ -31,13 +31,9 @@
 # row read the Y inputs' hold 11 ps worse than the tile (run record Port
 # register clock branch).
 
-# The flops whose D input a window port reaches through buffers and inverters
-# and at most max_logic other cells (a port register's reset gate, or the first
-# logic of the local port's control). Inverters count as buffers, because the
-# placement's repair drives long nets with inverter pairs: counted as logic,
-# they left the Y credit registers, behind an AND and such a pair, on the main
-# tree, 6.6 ps earlier at SS than the Y flit registers on the branch, and the
-# tile's worst input was yp_in_credit[1] (run record Release 1.6).
+# The flops whose D input a window port reaches through buffers and at most
+# max_logic other cells (a port register's reset gate, or the first logic of
+# the local port's control).
 proc window_port_registers {patterns {max_logic 1}} {
   set block [ord::get_db_block]
   set found {}
@@ -73,7 +69,7 @@ proc window_port_registers {patterns {max_logic 1}} {
         if {[$master isSequential] || [regexp {^ICG} [$master getName]]} {
           continue
         }
-        set logic [expr {$depth + ![regexp {^(BUF|INV)} [$master getName]]}]
+        set logic [expr {$depth + ![string match BUF* [$master getName]]}]
         if {$logic > $max_logic} {
           continue
         }
