@@ -460,3 +460,11 @@ Runs
      - 0
      - 0
      - the row's layout is release 1.5's; port-window check passes at every group; SIGNOFF OPEN at both levels; own checks 32 of 40, tile SLVT 31.24%
+   * - noc_tile and noc_row, make signoff on a clean checkout of 00ccbc7: the Y credit registers on the tile's port register branch (:doc:`release_1_6`)
+     - every level to GDS, both whole sign-off runs, hand-off, netlist runs, flat timing, own checks
+     - tile -18.4, row -13.1 (sign-off); flat -14.2
+     - tile -1.05 ns, row -1.30 ns (sign-off)
+     - tile +1.3 at FF; row +5.5 at FF (sign-off); flat +5.0 at FF
+     - 0
+     - 0
+     - tile SLVT 37.04%, over the 35% cap; SIGNOFF FAIL at the tile on its record (power and wire length past 2%); taken back (0bb7177)

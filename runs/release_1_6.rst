@@ -85,7 +85,8 @@ with a 48 ps edge, and its register takes its clock from the main tree
 (``clkbuf_leaf_97_noc_clk``, 879.8 ps at SS on the capture edge), 6.6 ps
 before the Y flit registers on the port register branch (886.4 ps): the
 branch counted the inverter pair that the placement's repair put after the
-AND as logic and left the credit registers out; a chain margin of 2.5 ps read the tile at -19.3 ps with
+AND as logic and left the credit registers out (section The credit registers
+on the branch); a chain margin of 2.5 ps read the tile at -19.3 ps with
 +0.4 ps of hold at FF and was not taken (run record Port chain tuning and
 kept row views, trial g).
 
@@ -101,6 +102,34 @@ worst tile:
    local inputs               135          -4.1          -6.6         -4.2         -5.3
    Y outputs                  280         -10.4         -24.5        -10.5        -17.1
    local outputs              136         -21.3         -34.5         -4.8        -11.6
+
+The credit registers on the branch
+----------------------------------
+
+00ccbc7 let the branch count inverters as buffers, so that the Y credit
+registers joined it (280 registers in place of 279). Its clean ``make
+signoff`` ended the tile's run SIGNOFF FAIL on its record check alone (power
+21.80 against 21.35 mW and wire length 342,676 against 335,008 um, past 2%)
+and the row's SIGNOFF OPEN as here, and read:
+
+- tile setup -18.4 ps at SS (``yp_in_flit[86]``, 190 endpoints, TNS -1.05
+  ns), hold +1.3 ps at FF, +7.1 ps at TT, +17.1 ps at SS;
+- row setup -13.1 ps at SS (426 endpoints, TNS -1.30 ns), hold +5.5 ps at
+  FF; the row's layout was release 1.5's byte for byte again;
+- flat setup -14.2 ps at SS (548 endpoints), hold +5.0 ps at FF; the
+  port-window check passed at every group;
+- the tile's SLVT share 37.04% (14,782 of 39,903 cells), over the
+  requirements' cap of 35%, against 31.24% here. The placed tile was the same
+  (4,169 SLVT and 6,700 LVT cells); from the tree stage to the detailed route
+  SLVT grew by 9,767 cells against 7,814 here and LVT fell by 3,295 against
+  1,481. The credit registers' own paths lost the branch's lateness at SS,
+  and the setup repairs of the tree and route stages took LVT cells to SLVT
+  for them and around them.
+
+2c8b7cd renewed runs/signoff.csv for these layouts, and its own clean
+``make signoff`` was stopped in its first step once the first run's own
+checks had shown the SLVT share. Both were taken back (0bb7177); the trial
+runs at 00ccbc7.
 
 Sign-off verdicts
 -----------------

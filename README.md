@@ -67,7 +67,9 @@ timing -13.9 against -3.7 ps. Those figures came from windows that the row of
 that build read alike at a working point where its registers stood about 11
 ps later against the tile interiors; windows that the row reads alike cost
 the tile what its hold padding costs at SS (run records Release 1.5 and
-Release 1.6).
+Release 1.6). Putting the Y credit registers on the tile's port register
+branch (00ccbc7) read the tile at -18.4 ps and the row at -13.1 ps, but took
+the tile's SLVT share to 37.0%, over the cap of 35%, and was taken back.
 
 Known weaknesses, beyond the open list:
 
