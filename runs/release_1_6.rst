@@ -126,6 +126,12 @@ and the row's SIGNOFF OPEN as here, and read:
   and the setup repairs of the tree and route stages took LVT cells to SLVT
   for them and around them.
 
+On that tile, the ECO's repair in its power recovery mode, run after the
+chain tuning with the hold buffers held, changed no cell's threshold flavour
+(SLVT 37.04% before and after): it gives away only spare slack, and the tile
+has failing endpoints. A swap of SLVT cells back to LVT by their own slack is
+not written.
+
 2c8b7cd renewed runs/signoff.csv for these layouts, and its own clean
 ``make signoff`` was stopped in its first step once the first run's own
 checks had shown the SLVT share. Both were taken back (0bb7177); the trial
